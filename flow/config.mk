@@ -33,7 +33,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+# -nofsm keeps each state register in the RTL's encoding. Yosys recoded the
+# packet parser's two-bit state as one-hot, and sign-off's comparison with the
+# RTL then paired the wrong bits and failed 214 registers of the parser.
+export SYNTH_ARGS         = -noabc -nofsm
 # ABC's area script maps with a delay target (map -B 0.9 -D period). With the
 # speed script the adders stayed ripple chains of MAJ cells and placement
 # missed clk_f by 220 ps; with this one the synthesized netlist met 1 GHz at
