@@ -17,6 +17,8 @@ help:
 	@echo "  make signoff          the whole flow, then every sign-off check"
 	@echo "  make floorplan-size   size the die and fields from the synthesized area"
 	@echo "  make floorplan-check  hold the placed design to the floorplan and scan targets"
+	@echo "  make scan-shift-sim   flush every scan chain of the routed netlist"
+	@echo "  make clock-report     insertion delay, skew and crossing alignment of the routed layout"
 	@echo "  make clean-flow       remove the flow's build folder"
 
 # ==============================================================================
@@ -152,6 +154,20 @@ vt-mix:
 	ODB=$(ODB) timeout 600 $(OPENROAD) -no_init -no_splash -exit scripts/vt_mix.tcl \
 		|| { status=$$?; [ $$status -ne 124 ] || echo "FAIL: vt-mix timed out"; exit $$status; }
 
+# Insertion delay, skew, crossing alignment and macro lead of each clock on the routed
+# database, at the slow and fast corners
+.PHONY: clock-report
+clock-report: ODB = $(FLOW_RESULTS)/6_final.odb
+clock-report:
+	ODB=$(ODB) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash tests/clock_report/run.sh
+
+# Scan shift through the eight chains of the routed netlist
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: scan-shift-sim
+scan-shift-sim:
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) bash tests/scan_shift_sim/run.sh
+
 # Testbench on the RTL, with coverage and mutants
 .PHONY: bench
 bench:
@@ -173,14 +189,15 @@ signoff: final
 	exit $$status
 
 # The project's own checks, beside sign-off's: clock alignment, unknown control outputs, the
-# weight loop latency and the Vt mix of the final layout
+# weight loop latency, the scan chains, the Vt mix and the clock trees of the final layout
 .PHONY: own-checks
 own-checks:
 	status=0; \
-	for check in clock-sim xprop-sim loop-latency; do \
+	for check in clock-sim xprop-sim loop-latency scan-shift-sim; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory vt-mix ODB=$(FLOW_RESULTS)/6_final.odb || { echo "own check vt-mix failed"; status=1; }; \
+	$(MAKE) --no-print-directory clock-report || { echo "own check clock-report failed"; status=1; }; \
 	exit $$status
 
 # The test command of continuous integration

@@ -93,6 +93,17 @@ Target                   Check                    How it was seen to fail
                                                   fails the sign check of E
 ``make vt-mix``          SLVT share of the cells  a copy of the placed database with every third LVT
                                                   cell swapped to SLVT gives 39.2% and exit status 1
+``make scan-shift-sim``  scan shift through the   a copy of the netlist with one scan input tied low
+                         eight chains of the      (chain 4 shows 426 flops), one with two chains
+                         routed netlist           crossed (411 mismatches in each), and chain reports
+                                                  with a wrong parity, wrong lengths or a missing flop
+                                                  each fail it (``run.sh --selftest``)
+``make clock-report``    clock insertion, skew    the R5 layout fails on the clk_q skew (157.7 ps
+                         and crossing alignment   with the register files), the macro lead (30 of
+                                                  36 pins outside 30 to 50 ps) and, at the fast
+                                                  corner, the clk_q window; a copy with one clk_h
+                                                  clock pin disconnected gives "no clock reaches"
+                                                  and exit status 1
 ======================== ======================== ==================================================
 
 The four-state simulation runs the whole RTL in Icarus Verilog with the kit's models of the clock
@@ -137,6 +148,40 @@ specification's 25% of them. It also prints the utilization and the outline. It 
 same share as the flow's placement summary. CI builds only through global placement, so this
 check is not part of CI.
 
+The scan shift check simulates the routed netlist in Icarus Verilog with the kit's cell models
+and the project's SRAM models. It holds ``test_mode`` and ``scan_en`` at 1, so all three trees
+run from ``scan_clk``, and shifts random bits, different for each chain, through all eight
+chains for twice the longest chain plus 64 cycles. The expected length and parity of each chain
+come from the chain report that the stitcher writes beside the results (``scan_chains.rpt``).
+Every scan flop inverts (QN) and the lockup latches do not. A chain passes when ``scan_out``
+first shows a known value exactly after its length in cycles, carries every bit driven that
+many cycles earlier (inverted for odd parity), and is never unknown after the fill. The number
+of scan flops in the netlist must also equal the sum of the chain lengths, because a flop left
+out of every chain would not show at the ports. No scan flop has an asynchronous reset, so the
+resets are held inactive, and the check also passes with all three held low. The clock trees
+have no delay in this simulation, so every register and latch output is delayed by 20 ps to
+keep one register from taking its neighbour's new value. Chain 3 crosses from ``clk_q`` to
+``clk_f`` and chain 7 from ``clk_f`` to ``clk_h`` through a lockup latch, which adds no cycle,
+so the check also shows that ``scan_clk`` reaches all three trees. A run takes about 4 minutes,
+most of it in the simulation of about 1,500 cycles.
+
+``make clock-report`` reads the routed database with its extracted parasitics and the functional
+constraints, in one OpenROAD session per corner, because with both corners loaded the latency of
+a divided clock mixes them. Arrivals count from the ``clk_f`` pin, late ones at the slow corner
+and early ones at the fast corner. For each clock the report gives the insertion delay and the
+skew of the registers and macros together. The divider registers hang at the ``clk_f`` root as
+the sources of the divided clocks, so they are listed but kept out of the skew and the
+crossings. We find the crossing register pairs by tracing the D pin of every register back
+through combinational logic to the registers that launch into it (about 1,500 pairs). The
+offset of a pair is the arrival at its divided-clock register minus that at its ``clk_f``
+register, and it must lie in the specification's 0 to 70 ps window. For each SRAM clock pin the
+lead is the mean arrival of the registers that feed its port minus the pin's own arrival, and
+it must lie between 30 and 50 ps. Insertion delay, skew, crossing skew and the window are
+judged at both corners, the lead at the slow corner only. Both corners take about a minute
+together. ``bash tests/clock_report/run.sh --self-test`` shows that loosened limits pass and
+that tightened limits, a missing database, limits set outside the self-test and a time-out all
+fail.
+
 Not run yet
 ===========
 
@@ -149,9 +194,16 @@ netlist with the RTL finds 214 registers whose next state differs, whose cause i
 Weaknesses we know of
 =====================
 
-- In test mode the bench shows only that ``scan_clk`` reaches the ``clk_f`` and ``clk_q``
-  trees. A stuck ``scan_clk`` input of the ``clk_h`` multiplexer would not show at the ports
-  without a running estimate.
+- In test mode the RTL bench shows only that ``scan_clk`` reaches the ``clk_f`` and ``clk_q``
+  trees. The scan shift check shows it for all three trees, but only on the routed netlist.
+- The scan shift check covers shift only. Capture (``scan_en`` at 0 in test mode) is not
+  simulated, and the hold margin that the lockup latches give is left to timing analysis in the
+  ``shift`` mode. The order of the flops inside a chain is checked only at the ports.
+- The clock report's crossing offsets compare arrivals of one view at both registers. They show
+  how the trees line up and are not hold slacks, which sign-off's timing gives. The weight
+  banks' lead is a mean over the ``clk_f`` and ``clk_q`` registers that feed them, and the
+  macros are judged by their lead alone, not as crossing pairs. Only the functional mode is
+  reported.
 - ``rsp_data`` is compared only while ``rsp_valid`` is high, although the specification defines
   it at all times.
 - TAPS = 3 is legal, but every run uses four taps.
