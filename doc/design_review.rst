@@ -47,7 +47,7 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - serious
      - Cells ahead of the trees leave the ``clk_q`` tree 277 ps of its 420 ps cap, and an ICG on a crossing launcher costs 30 to 45 ps more.
      - A latency budget per tree, SLVT root cells and trunks, tree wires on M5 and above, no clock gate on a crossing launcher.
-     - run R4: insertion and skew per clock at both corners in the flow's final report (clk_f 302 ps, clk_h 245 ps, clk_q 399 ps at SS); as a failing project check, planned
+     - clock report (``make clock-report``) on run R8: insertion 305, 342 and 325 ps at SS, skew with the macros 47, 8 and 51 ps; the 0 to 70 ps alignment of ``clk_q`` is missed by up to 15.3 ps (listed)
    * - DR-7
      - serious
      - The first synthesis count cannot be compared with 50,000 placed cells, since about 7,700 hold buffers and 8 to 24% growth come later.
@@ -62,7 +62,7 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - minor
      - Bins computed from unwritten entries address the banks while priming, and an unknown address wipes a bank in a kit-style model.
      - Bins and products of an invalid window are forced to zero.
-     - bench case ``delay`` (four-state run planned)
+     - bench case ``delay``; four-state simulation of the whole block with every SRAM word unknown at start (``make xprop-sim``)
    * - DR-10
      - minor
      - At the largest step a weight update overflows 16 bits.
@@ -92,12 +92,12 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - minor
      - Eight chains each within one tree cannot be balanced within 10%.
      - Chains may change tree, with a lockup latch at each change.
-     - own floorplan check traces the eight chains and their lockup latches (run R4); scan shift simulation planned
+     - own floorplan check traces the eight chains and their lockup latches; scan shift simulation of the routed netlist (``make scan-shift-sim``, run R8)
    * - DR-16
      - minor
      - The delay-line field has the banks' power density and more total power, and M8 and M9 have no resistance in the platform.
      - Mesh pitch set over both macro fields, and M8 and M9 RC set before the flow's drop analysis.
-     - sign-off run of R4: static drop 1.23%
+     - sign-off run of R8: static drop 1.23%
    * - R2-1
      - serious
      - The STEP limit was inverted: mu = 2^-STEP, so the plan accepted STEP = 0 and rejected safe steps.

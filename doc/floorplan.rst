@@ -13,7 +13,7 @@ The outline follows from the synthesized area at the starting utilization of 52%
 synthesis the cells took 8,262 um2 and the twenty macros 6,554 um2, 14,816 um2 in all, so the
 core needs 28,492 um2. As a 2:1 rectangle that is 240.84 x 118.26 um, and with a 2.16 um margin
 the die is 245.16 x 122.58 um (30,052 um2). Run R3's own synthesis came out 2% larger, which puts
-the starting utilization at 52.9%. The outline is fixed at RTL freeze.
+the starting utilization at 52.9%. The outline is fixed with the RTL freeze of run R8.
 
 Fields
 ======
@@ -68,7 +68,7 @@ fields reach about 5 W/mm2 (19.2 mW of register files and 14 mW of banks), so th
 set from that density. Summing the drop of each layer between its feed points gives about 5 mV,
 0.8% of 0.63 V, against the 2% limit per rail. The M4 supply pins of every macro join the M5
 straps above them. M8 and M9 get their RC before the flow's own drop analysis, since the platform
-gives them none. The static drop at sign-off has not been run yet.
+gives them none. Sign-off's static drop on run R8 is 1.23% (8.6 mV).
 
 Cell count
 ==========
@@ -81,11 +81,14 @@ synthesis, TAPS = 3             72,730    same flow settings, for the sizing dec
 placement, TAPS = 4             76,129    run R3, scan inputs tied low by 5,800 ties
 placement, chains stitched      70,346    run R4, the ties gone
 after tree, repair and routing  78,859    run R4, 7,212 hold buffers, no filler
+synthesis, states kept          69,131    run R6 on, with ``-nofsm``
+placement, chains stitched      69,721    run R8
+after tree, repair and routing  81,234    run R8, with shift hold and macro branches
 =============================== ========= ===========================================
 
 The plan expected about 50,000 placed cells. One tap changes the logic by about a thousand cells
 only, because the MAC is folded in time, and with three taps synthesis happened to map the rest
 into more cells (area fell by 470 um2, most of it the fourth bank). TAPS = 4 therefore comes
 nearest 50,000 and also gives the required twenty macros, so we keep it. Neither value comes near
-50,000, so the planned size is corrected to about 79,000 cells, the count of the routed run R4.
+50,000, so the planned size is corrected to about 81,000 cells, the count of the routed run R8.
 Nothing was padded or cut.

@@ -182,14 +182,16 @@ together. ``bash tests/clock_report/run.sh --self-test`` shows that loosened lim
 that tightened limits, a missing database, limits set outside the self-test and a time-out all
 fail.
 
-Not run yet
-===========
+Results on the routed layout
+============================
 
-Sign-off's gate-level simulation passed on the synthesized and the routed netlist in run R4, and
-so did equivalence and crossings. The scan shift simulation through the eight chains is not
-written yet, and the per-clock insertion and crossing-skew report is written by the flow but does
-not yet fail on a miss. Both stand in ``signoff/pending``. Sign-off's comparison of the routed
-netlist with the RTL finds 214 registers whose next state differs, whose cause is not found yet.
+In run R8 sign-off's gate-level simulation passed on the synthesized and the routed netlist, and
+so did equivalence, the comparison with the RTL and crossings. The scan shift simulation passes
+on all eight chains. The clock report fails on two targets, both listed in ``signoff/pending``:
+25 of 36 macro clock pins lead their registers by less than 30 ps (12.8 ps at the least), and
+``clk_q`` reaches some crossing registers up to 5.3 ps (slow corner) and 15.3 ps (fast corner)
+before ``clk_f``. Until R5 the comparison with the RTL failed on 214 registers of the packet
+parser, because synthesis had recoded its state register as one-hot (run record R5).
 
 Weaknesses we know of
 =====================

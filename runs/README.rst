@@ -2,11 +2,13 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off run (R4) are kept in signoff.csv, written by the sign-off command with --record. All runs are at the slow corner (SS, 0.63 V, 100 C)
-with the functional-mode constraints, 5% derates and the specification's uncertainties. R1 to R3
-stop at placement (placement parasitics, ideal clocks, so hold, overflow and DRC were not run).
-R4 is routed, and its figures are the flow's own final report at both corners; the DRC column is
-the router's count. Its sign-off run is in its record.
+One row per run that decided something. The figures of the last whole sign-off run (R8) are
+kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
+corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
+specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
+(placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
+are routed. R4 and R7 give the flow's own final report, R5, R6 and R8 sign-off's figures; the DRC
+column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 Run   Change                     Stage reached     Synth cells  Placed cells  Cell area   WNS clk_f  TNS clk_f  Hold          Overflow      DRC
@@ -19,7 +21,16 @@ R3    ABC delay-targeted         detailed place    69,814       76,129        9,
       mapping (ABC_AREA = 1)
 R4    scan chains, clock trees,  GDS               69,794       70,346        16,415      +31.4      0.0        +5.2 (fast)   0             0
       routing                                                   78,859 final  with fill
+R5    scan-shift hold, scan_en   GDS, sign-off     69,794       70,346        9,891       +29.9      0.0        +7.4 (FF)     0             0
+      and scan_clk buffers                                      81,182 final
+R6    state registers kept in    GDS, sign-off     69,131       69,721        9,859       +25.3      0.0        +7.9 (FF)     0             0
+      the RTL's encoding                                        80,924 final
+R7    a clock branch for each    GDS               69,131       69,721        not kept    +20.6      0.0        +14.7 (fast)  0             0
+      macro pair                                                80,987 final
+R8    branches aimed at their    GDS, sign-off     69,131       69,721        9,896       +17.4      0.0        +14.7 (FF)    0             0
+      routed lead                                               81,234 final
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
-``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with 103 and 240 ps in R4. The records of each run are in
-this folder (r1 to r4).
+``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
+R6 was built from a copy of the repository with R5's clock tree hook, to see the comparison with
+the RTL pass before the new hook was ready. The cell area of R4 includes filler.
