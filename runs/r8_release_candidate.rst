@@ -57,7 +57,9 @@ judge. The comparison with the RTL passed (seven of seven items, two compare poi
 random cycles). The project's own checks that ``make signoff`` runs after it gave: clock,
 xprop and loop-latency simulations pass, the scan shift simulation passes on all eight chains
 (five of 725 flops, three of 724, no mismatch), the Vt mix is 4.7% SLVT, and the clock report
-fails on the macro lead and the ``clk_q`` window above.
+fails on the macro lead and the ``clk_q`` window above. A plain ``make signoff`` afterwards
+reused every flow stage, compared the run with the record and ended in SIGNOFF PASS with 29
+checks, followed by the same own-check results (exit status 1, from the clock report).
 
 ============================== ================ ================
 Sign-off figure                R5               R8
