@@ -76,3 +76,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cancelled_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 245.16 x 122.58 um, a 2:1 rectangle at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 30051.0
+max = 30052.0
