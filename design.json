@@ -73,9 +73,9 @@
       "+case=delay",
       "+case=freeze",
       "+case=adapt",
-      "+case=resets",
-      "+case=reset_all",
-      "+case=sync",
+      "+case=reset_start,resets,reset_alone +verilator+rand+reset+2 +verilator+seed+4",
+      "+case=reset_start,reset_all,reset_cross +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=reset_start,sync +verilator+rand+reset+2 +verilator+seed+6",
       "+case=us_gap",
       "+case=bins",
       "+case=test_clock"

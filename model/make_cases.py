@@ -158,6 +158,8 @@ class Driver:
         self.events = []
         self.figures = {}
         self.deferred = 0
+        self.us_random = False
+        self.idle_rsp_data = False
 
     # per-cycle machinery
 
@@ -200,13 +202,19 @@ class Driver:
         us_i = vm.sat14(int(round(echo[0] + self.np_rng.normal(0.0, self.noise_sigma))))
         us_q = vm.sat14(int(round(echo[1] + self.np_rng.normal(0.0, self.noise_sigma))))
         pins.us_valid = self.us_valid
+
+        # full-scale samples with gaps, so that every cycle's sample shows whether it was taken
+        if self.us_random:
+            pins.us_valid = int(self.rng.random() < 0.75)
+            us_i = self.rng.randrange(-8192, 8192)
+            us_q = self.rng.randrange(-8192, 8192)
         pins.us_i = us_i & 0x3FFF
         pins.us_q = us_q & 0x3FFF
         self.us.append((us_i, us_q))
 
         out = block.step(pins)
         self.stim.append(pins.encode())
-        self.exp.append(out.exp_word())
+        self.exp.append(out.exp_word(self.idle_rsp_data))
         self.outs.append(out)
         self.t += 1
 
@@ -811,6 +819,220 @@ def case_reset_all(d):
     yield from d.transact(read_weight(1, d.bins_in_use(1)[0]))
 
 
+# Resets alone at their minimum length
+
+MIN_LENGTH = {"rst_f_n": 4, "rst_h_n": 4, "rst_q_n": 8}
+IN_RESET = {"rst_f_n": "rf2", "rst_h_n": "rh2", "rst_q_n": "rq2"}
+
+
+def estimate_settled(d, cycles=64):
+    """Wait until the estimate has been valid for this many cycles in a row."""
+    run = 0
+    while run < cycles:
+        run = run + 1 if d.block.i2.c_valid == 1 else 0
+        yield
+
+
+def in_phase(d, phase):
+    yield from d.wait_until(lambda: d.block.cr.rf2 == 1 and d.block.cr.phase == phase)
+
+
+def words(packet):
+    return [(byte, int(k == 0)) for k, byte in enumerate(packet)]
+
+
+def words_around_release(d, pin, before, after):
+    """Words in the last frame of the clk_q domain's reset (before) and from the first frame after it (after)."""
+    cr = d.block.cr
+    d.words.clear()
+    yield from d.wait_until(lambda: d.frame_start and cr.rq2 == 0 and cr.rq1 == 1)
+    count = len(d.responses)
+    d.queue_words(before)
+    if pin == "rst_f_n":
+        yield from d.sync(2)
+    yield
+    yield from d.wait_until(lambda: d.frame_start)
+    assert cr.rq2 == 1 and not d.words
+    d.queue_words(after)
+    return count
+
+
+# Each trial's first word after the reset, for trials 0 to 3
+FIRST_WORDS = (
+    ("READ_REG ID in the last frame in reset, READ_REG STATUS in the first frame after it",
+     words(read_reg(vm.REG_ID)), words(read_reg(vm.REG_STATUS))),
+    ("payload bytes without start in the last frame in reset and the two after it",
+     [(0x55, 0)], [(0x1C, 0), (0x71, 0)] + words(read_reg(vm.REG_STATUS))),
+    ("READ_REG ID in the last frame in reset, an envelope sample in the first frame after it",
+     words(read_reg(vm.REG_ID)), []),
+    ("READ_REG ID in the last frame in reset, READ_WEIGHT in the first frame after it",
+     words(read_reg(vm.REG_ID)), words(read_weight(2, 7))),
+)
+
+
+def alone_trial(d, pin, phase):
+    """One reset alone for exactly its minimum length from a cycle of this phase, then a word in the first frame."""
+    ing, cr = d.block.ing, d.block.cr
+    yield from d.wait_until(lambda: ing.state == vm.IDLE and d.frame_start)
+    if phase % 2 == 0:
+        count = len(d.responses)
+        yield from d.send(read_reg(vm.REG_ID))
+        yield from d.wait_until(lambda: len(d.responses) > count)
+        situation = "answer to READ_REG ID on the port"
+    else:
+        d.queue(write_reg(vm.REG_NCO_FREQ, 0x1C71C000))
+        yield from d.wait_until(lambda: ing.state == vm.RECEIVE)
+        situation = "WRITE_REG half received"
+    yield from in_phase(d, phase)
+    assert pin == "rst_f_n" or d.block.i2.c_valid == 1, "%s: estimate invalid at cycle %d" % (d.name, d.t)
+    d.us_random = True
+    d.note("%s alone low for %d cycles from a phase %d cycle, %s" % (pin, MIN_LENGTH[pin], phase, situation))
+    yield from d.reset_pulse({pin: MIN_LENGTH[pin]})
+    assert getattr(cr, IN_RESET[pin]) == 0, "%s: %s too short to reach its domain" % (d.name, pin)
+
+    if pin == "rst_h_n":
+        # packets go on through a clk_h reset
+        yield from d.wait_until(lambda: cr.rh2 == 1)
+        d.note("clk_h domain out of reset, packet continues")
+        yield from d.wait_until(lambda: ing.state == vm.IDLE and not d.words)
+        yield from d.transact(read_reg(vm.REG_STATUS))
+    else:
+        text, before, after = FIRST_WORDS[phase]
+        count = yield from words_around_release(d, pin, before, after)
+        d.note("clk_q domain out of reset: %s" % text)
+        yield from d.wait_until(lambda: not d.words)
+        yield from d.wait_frames(12)
+        answered = [reply[0] for _, reply in d.responses[count:]]
+        expected = [byte & 0xF0 for byte, start in after if start]
+        assert [byte & 0xF0 for byte in answered] == expected, (d.name, d.t, answered)
+    yield from d.wait(40)
+    d.us_random = False
+
+
+def case_reset_alone(d):
+    d.idle_rsp_data = True
+    yield from d.power_up()
+    yield from start_traffic(d, 4, 8)
+    yield from d.sweep_done()
+    d.note("clear sweep done, adapting")
+    yield from d.wait(300)
+
+    for phase in range(4):
+        yield from alone_trial(d, "rst_h_n", phase)
+        yield from d.wait(60)
+
+    # rst_f_n restarts the clear sweep, so the estimate is back only after the last trial
+    for phase in range(4):
+        yield from alone_trial(d, "rst_f_n", phase)
+        yield from start_traffic(d, 4, 8)
+    yield from d.sweep_done()
+    d.note("clear sweep done")
+    yield from d.wait(300)
+
+    # rst_q_n last, so that a bank word that its trials leave cannot carry into the other trials
+    for phase in range(4):
+        if phase == 2:
+            yield from d.freeze(True)
+            d.note("frozen before the next trial")
+        yield from alone_trial(d, "rst_q_n", phase)
+        yield from start_traffic(d, 4, 8)
+        yield from estimate_settled(d)
+    status = yield from d.get_reg(vm.REG_STATUS)
+    assert status & 1 == 0, "frozen after rst_q_n"
+    yield from d.wait(200)
+
+
+# Resets across the hand-off between clocks
+
+def cross_trial(d, pin, offset, bank):
+    """A READ_WEIGHT request crosses from clk_q to clk_f and back; the reset falls offset cycles into it.
+
+    The request is set at the clk_q edge that starts frame k + 1. Offsets 0 to 3 fall in the frame
+    in which the clk_f side takes the request, offsets 4 to 7 in the frame that hands bank_done
+    back to clk_q, and the estimate crosses from clk_h to clk_f in every cycle.
+    """
+    ing, cr = d.block.ing, d.block.cr
+    yield from d.wait_until(lambda: ing.state == vm.IDLE and d.frame_start)
+    count = len(d.responses)
+    yield from d.send(read_weight(bank, d.bins_in_use(1)[0]))
+    yield from d.wait_until(lambda: ing.bank_req == 1)
+    assert cr.phase == 0
+    yield from d.wait(offset)
+    assert d.block.i2.c_valid == 1, "%s: estimate invalid at cycle %d" % (d.name, d.t)
+    d.us_random = True
+    d.note("%s low for %d cycles from cycle %d of a READ_WEIGHT of bank %d (phase %d)" % (
+        pin, MIN_LENGTH[pin], offset, bank, cr.phase))
+    yield from d.reset_pulse({pin: MIN_LENGTH[pin]})
+    assert getattr(cr, IN_RESET[pin]) == 0, "%s: %s too short to reach its domain" % (d.name, pin)
+
+    if pin == "rst_h_n":
+        reply = yield from d.reply(count)
+        assert reply[0] == 0x40
+    elif pin == "rst_q_n":
+        yield from d.wait_until(lambda: cr.rq2 == 1)
+        yield from d.transact(read_reg(vm.REG_STATUS))
+    else:
+        yield from d.sync(2)
+        yield from first_word_after(d, "rst_f_n")
+    yield from d.wait(40)
+    d.us_random = False
+
+
+def case_reset_cross(d):
+    d.idle_rsp_data = True
+    yield from d.power_up()
+    yield from start_traffic(d, 6, 8)
+    yield from d.sweep_done()
+    d.note("clear sweep done, adapting")
+    yield from d.wait(200)
+
+    for offset in range(8):
+        yield from cross_trial(d, "rst_f_n", offset, 0)
+        yield from start_traffic(d, 6, 8)
+        yield from d.sweep_done()
+        yield from d.wait(40)
+    d.note("clear sweep done after the last rst_f_n")
+    yield from d.wait(200)
+
+    for offset in range(8):
+        yield from cross_trial(d, "rst_h_n", offset, 3)
+        yield from d.wait(40)
+
+    # rst_q_n last, as in reset_alone
+    for offset in range(8):
+        yield from cross_trial(d, "rst_q_n", offset, 1)
+        yield from start_traffic(d, 6, 8)
+        yield from estimate_settled(d)
+    yield from d.wait(200)
+
+
+# Reset from the simulator's random start state
+
+def case_reset_start(d):
+    d.idle_rsp_data = True
+    d.us_random = True
+    d.level = {"rst_f_n": 0, "rst_h_n": 1, "rst_q_n": 1}
+    yield from d.wait(MIN_LENGTH["rst_f_n"])
+    d.level["rst_f_n"] = 1
+    d.note("rst_f_n alone low for its minimum of 4 cycles from the start state")
+    count = yield from words_around_release(d, "rst_f_n", words(read_reg(vm.REG_ID)),
+                                            words(read_reg(vm.REG_STATUS)))
+    d.note("clk_q domain out of reset, READ_REG STATUS in the first frame")
+    reply = yield from d.reply(count)
+    assert reply[0] == 0x20 and reply_value(reply) == 0b1010, reply
+    yield from d.transact(read_reg(vm.REG_ID))
+    yield from d.transact(read_weight(3, 200), vm.BUSY)
+    d.us_random = False
+    yield from start_traffic(d, 3, 8)
+    yield from d.sweep_done()
+    d.note("clear sweep done")
+    words_read = yield from read_back(d, [(bank, bin_) for bank in range(vm.TAPS) for bin_ in (0, 255)])
+    assert set(words_read.values()) == {vm.ZERO_WORD}
+    d.note("bins 0 and 255 of every bank read back as zero")
+    yield from d.wait(300)
+    yield from d.transact(read_reg(vm.REG_STATUS))
+
+
 def case_sync(d):
     yield from d.power_up()
     yield from start_traffic(d, 15, 8)
@@ -920,6 +1142,12 @@ CASES["freeze"] = (case_freeze, 105, "echo", "Freeze and unfreeze in mid-adaptat
 CASES["adapt"] = (case_adapt, 106, "echo", "Adaptation at STEP_MIN on the model-made echo.")
 CASES["resets"] = (case_resets, 107, "echo", "Each reset alone at its minimum length in mid-traffic.")
 CASES["reset_all"] = (case_reset_all, 108, "wide", "All three resets together, started in every frame phase.")
+CASES["reset_alone"] = (case_reset_alone, 112, "echo",
+                        "Each reset alone at exactly its minimum length in every phase, a word in the first frame after.")
+CASES["reset_cross"] = (case_reset_cross, 113, "echo",
+                        "Each reset in every cycle of a bank request crossing clk_q to clk_f and back.")
+CASES["reset_start"] = (case_reset_start, 114, "wide",
+                        "rst_f_n alone at its minimum length from the simulator's random start state.")
 CASES["sync"] = (case_sync, 109, "echo", "Sync pulses at every phase, a weight write pending across lost frames.")
 CASES["us_gap"] = (case_us_gap, 110, "echo", "A long us_valid gap during adaptation.")
 CASES["bins"] = (case_bins, 111, "wide", "Adaptation at STEP_MIN over every bin and its edges, echo differing by bin.")

@@ -178,6 +178,91 @@ def test_estimate_latency():
     record["residual"] = residual
 
 
+def test_minimum_reset_windows():
+    # a lone domain reset at its minimum length reaches its domain from every phase, from the
+    # second edge of the domain's clock that samples the pin low to the second that samples it high
+    lengths = {"rst_h_n": 4, "rst_q_n": 8}
+    for pin, length in lengths.items():
+        synchroniser = "rh2" if pin == "rst_h_n" else "rq2"
+        for phase in range(4):
+            model = released_model()
+            for _ in range(12):
+                model.step(pins())
+            while model.cr.phase != phase:
+                model.step(pins())
+            edges = []
+            for cycle in range(length + 16):
+                level = 0 if cycle < length else 1
+                levels = {"rst_f_n": 1, "rst_h_n": 1, "rst_q_n": 1, pin: level}
+                model.step(vm.Pins(**levels))
+                if model.h_edge if pin == "rst_h_n" else model.q_edge:
+                    edges.append((level, getattr(model.cr, synchroniser)))
+            low = [k for k, (level, _) in enumerate(edges) if level == 0]
+            high = [k for k, (level, _) in enumerate(edges) if level == 1]
+            assert len(low) == 2, (pin, phase, edges)
+            in_reset = [k for k, (_, value) in enumerate(edges) if value == 0]
+            assert in_reset == list(range(low[1], high[1])), (pin, phase, edges)
+
+
+def test_release_after_rst_f_n():
+    # Vashka-SRC interface, Resets: with e the first edge that samples rst_f_n high
+    for phase in range(4):
+        model = released_model()
+        for _ in range(10 + phase):
+            model.step(pins())
+        for _ in range(4):
+            model.step(pins(0, 1, 1))
+            assert model.cr.rf2 == 0 and model.cr.rh2 == 0 and model.cr.rq2 == 0
+        seen = []
+        for _ in range(12):
+            model.step(pins())
+            seen.append((model.cr.rf2, model.cr.rh2, model.cr.rq2, model.h_edge, model.q_edge))
+        # seen[k] is the state after edge e + k
+        assert [value[0] for value in seen[:3]] == [0, 1, 1]
+        assert [value[1] for value in seen[:5]] == [0, 0, 0, 0, 1]
+        assert [value[2] for value in seen[:7]] == [0] * 6 + [1]
+        assert [k for k, value in enumerate(seen) if value[4]] == [2, 6, 10]
+        assert [k for k, value in enumerate(seen) if value[3]] == [2, 4, 6, 8, 10]
+
+
+def test_response_register_reset():
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import make_cases
+    seen = {}
+
+    def script(driver):
+        yield from driver.power_up()
+        seen["released"] = driver.block.ing.rsp_data
+        yield from driver.transact(make_cases.read_reg(vm.REG_ID))
+        yield from driver.wait_frames(2)
+        seen["after"] = driver.block.ing.rsp_data
+        yield from driver.reset_pulse({"rst_q_n": 8})
+        yield from driver.wait_until(lambda: driver.block.cr.rq2 == 1)
+        seen["reset"] = driver.block.ing.rsp_data
+
+    driver = make_cases.Driver("response", 5, echo=False)
+    driver.run(script)
+    assert seen == {"released": 0, "after": 0x53, "reset": 0}, seen
+
+
+def test_step_in_reset():
+    # the LMS update reads STEP as its reset value while the clk_q domain is in reset
+    top = FakeTop()
+    top.cr.rf2 = 1
+    top.ing.step = 8
+    psi = (4096, -2048, 1024, 512)
+    for rq2, step in ((1, 8), (0, 10)):
+        lms = vm.LmsUpdate(4)
+        lms.commit(lms.next(top))
+        lms.state = vm.ADAPT
+        lms.e = (-3, 5)
+        lms.cap_word[2] = psi
+        top.cr.rq2 = rq2
+        top.cr.phase = 0
+        lms.commit(lms.next(top))
+        assert lms.wr_word[2] == vm.lms_word(vm.ZERO_WORD, psi, (-3, 5), step), (rq2, lms.wr_word[2])
+
+
 class FakeTop:
     """Just enough of the block around the LMS unit to drive it alone."""
 

@@ -308,7 +308,7 @@ class Ingress(Unit):
     def next(self, top, pins):
         n = {"p_i": pins.env_i, "p_q": pins.env_q}
         if top.cr.rq2 == 0:
-            n.update(p_valid=0, p_cfg=0, p_synced=0, state=IDLE, packet=(), rsp_valid=0, rsp_bytes=(),
+            n.update(p_valid=0, p_cfg=0, p_synced=0, state=IDLE, packet=(), rsp_valid=0, rsp_data=0, rsp_bytes=(),
                      rsp_index=0, bank_req=0, overrun=0, truncated=0, framing=0, **RESET_CONFIG)
             return n
         n.update(p_valid=pins.env_valid, p_cfg=pins.env_cfg, p_synced=top.ho.synced)
@@ -972,7 +972,9 @@ class LmsUpdate(Unit):
         # write carries the valid bit of the error sample that made it, because bank 3 is written
         # one cycle after E has reloaded (e_valid_at_write selects E's bit in the write cycle).
         active = EQ(self.state, ADAPT)
-        step = top.ing.step
+
+        # STEP reads as its reset value while the clk_q domain is in reset
+        step = pick(top.cr.rq2, top.ing.step, RESET_CONFIG["step"])
         for name in ("cap_bin", "cap_word", "cap_ok", "cap_active", "rd_pend", "got", "wr_bin", "wr_word",
                      "wr_pend"):
             g[name] = list(getattr(self, name))
@@ -1057,7 +1059,8 @@ class Outputs:
         self.rsp_valid = rsp_valid
         self.rsp_data = rsp_data
 
-    def exp_word(self):
+    def exp_word(self, idle_rsp_data=False):
+        """Expected-output word of the case files; idle_rsp_data also checks rsp_data while rsp_valid is low."""
         word = 0
         if self.cancel_valid is not None:
             word |= self.cancel_valid | 1 << 48
@@ -1065,7 +1068,7 @@ class Outputs:
             word |= (self.cancel_i & 0x3FFF) << 1 | (self.cancel_q & 0x3FFF) << 15 | 1 << 49
         if self.rsp_valid is not None:
             word |= self.rsp_valid << 29 | 1 << 50
-            if self.rsp_valid == 1 and self.rsp_data is not None:
+            if (self.rsp_valid == 1 or idle_rsp_data) and self.rsp_data is not None:
                 word |= self.rsp_data << 30 | 1 << 51
         return word
 

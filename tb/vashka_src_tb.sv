@@ -1,4 +1,4 @@
-// Self-checking testbench of vashka_src, replaying one reference-model case per run
+// Self-checking testbench of vashka_src, replaying reference-model cases one after another
 `timescale 1ns/1ps
 
 module vashka_src_tb;
@@ -75,6 +75,8 @@ module vashka_src_tb;
   // Case data
   logic [63:0] stimulus [MAX_CYCLES];
   logic [63:0] expected [MAX_CYCLES];
+  string case_list;
+  string case_names [$];
   string case_name;
   string case_dir;
   int    case_length;
@@ -239,6 +241,45 @@ module vashka_src_tb;
     port_valid = 1'b0;
     pending_started = 1'b0;
     reset_registers();
+  endtask
+
+  // Bench state at the start of a case
+  // A case that follows another starts from whatever state the last one left, which the
+  // model treats as unknown until its first rst_f_n, so only the bench's own view restarts.
+  task automatic restart_tracking;
+    model_known = 1'b0;
+    known_cycles = 0;
+    f_sync = 2'b00;
+    q_sync = 2'b00;
+    f_in_reset = 1'b1;
+    q_in_reset = 1'b1;
+    divider = 2'd3;
+    hold = 2'd0;
+    sync_sample = 1'b0;
+    synced = 1'b0;
+    frame_start = 1'b0;
+    us_valid_history = 2'b00;
+    f_reset_history = 2'b11;
+    port_start = 1'b0;
+    port_byte = 8'h00;
+    packet_length = 1;
+    edge_events = 3'b000;
+    status_read = 1'b0;
+    pending_frames = 0;
+    response_active = 1'b0;
+    response_expected = 1'b0;
+    response_bytes = 0;
+    response_length = 1;
+    frame_rsp_valid = 1'b0;
+    frame_rsp_data = 8'h00;
+    frame_seen = 1'b0;
+    reset_parser();
+    mismatches = 0;
+    check_errors = 0;
+    for (int field = 0; field < FIELDS; field++) begin
+      field_mismatches[field] = 0;
+      field_first[field] = 0;
+    end
   endtask
 
   // Completion edge: predict the status from what does not depend on the block's state
@@ -738,59 +779,111 @@ module vashka_src_tb;
   endtask
 
   // Run
+  // +case takes one case or a comma-separated list. The simulator's random start state acts
+  // on the first case alone, so a case that must start from it goes first.
+  function automatic void split_case_list(input string list);
+    int first;
+
+    first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        if (index > first) case_names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  task automatic check_case_list(output string problem, output int total_length);
+    int length;
+
+    problem = "";
+    total_length = 0;
+    if (case_names.size() == 0) problem = "no +case given";
+    foreach (case_names[index]) begin
+      if (case_names[index] == TEST_CLOCK_RUN && case_names.size() > 1)
+        problem = $sformatf("%s runs alone", TEST_CLOCK_RUN);
+      length = read_length({case_dir, "/", case_names[index], ".len"});
+      if (case_names[index] != TEST_CLOCK_RUN && length < 1 && problem == "")
+        problem = $sformatf("case length of %s is missing", case_names[index]);
+      total_length += length;
+    end
+  endtask
+
+  task automatic run_case(output bit passed);
+    window_first = 0;
+    window_last = -1;
+    window_cancelled = 0;
+    adapt_samples = 0;
+    restart_tracking();
+    $display("case %s, %0d cycles, clk_f period %.3f ns", case_name, case_length, period_ns);
+    find_window();
+
+    for (int cycle = 0; cycle < case_length; cycle++) begin
+      @(posedge clk_f);
+      #(period_ns * 0.1);
+      drive(stimulus[cycle]);
+      #(period_ns * 0.8);
+      compare(cycle, expected[cycle]);
+      check_own(cycle);
+      collect_figures(cycle);
+      advance();
+    end
+
+    report_figures();
+    for (int field = 0; field < FIELDS; field++)
+      if (field_mismatches[field] != 0)
+        $display("%s: %0d mismatches, first in cycle %0d", field_name(field), field_mismatches[field],
+                 field_first[field]);
+    passed = mismatches == 0 && check_errors == 0;
+    $display("case %s: mismatches %0d, check errors %0d, %s", case_name, mismatches, check_errors,
+             passed ? "pass" : "fail");
+  endtask
+
   initial begin
     string problem;
+    string failed;
+    int    total_length;
+    bit    passed;
 
-    if (!$value$plusargs("case=%s", case_name)) case_name = "";
+    if (!$value$plusargs("case=%s", case_list)) case_list = "";
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    if (case_name != TEST_CLOCK_RUN) load_case(problem);
+    split_case_list(case_list);
+    check_case_list(problem, total_length);
 
     // $finish returns to this process in Verilator, so the run sits in an else arm
     if (problem != "") begin
       $display("%s", problem);
       $display("BENCH FAIL");
       $finish;
-    end else if (case_name == TEST_CLOCK_RUN) begin
+    end else if (case_names[0] == TEST_CLOCK_RUN) begin
+      case_name = TEST_CLOCK_RUN;
       run_test_clock();
     end else begin
-      $display("case %s, %0d cycles, clk_f period %.3f ns", case_name, case_length, period_ns);
-      find_window();
-      reset_registers();
-      for (int field = 0; field < FIELDS; field++) begin
-        field_mismatches[field] = 0;
-        field_first[field] = 0;
-      end
-
       fork
         forever #(period_ns / 2.0) clk_f = ~clk_f;
         begin
-          #(period_ns * (case_length + WATCHDOG_MARGIN));
-          $display("watchdog expired after %0d cycles", case_length + WATCHDOG_MARGIN);
+          #(period_ns * (total_length + WATCHDOG_MARGIN * case_names.size()));
+          $display("watchdog expired after %0d cycles", total_length + WATCHDOG_MARGIN * case_names.size());
           $display("BENCH FAIL");
           $finish;
         end
       join_none
 
-      for (int cycle = 0; cycle < case_length; cycle++) begin
-        @(posedge clk_f);
-        #(period_ns * 0.1);
-        drive(stimulus[cycle]);
-        #(period_ns * 0.8);
-        compare(cycle, expected[cycle]);
-        check_own(cycle);
-        collect_figures(cycle);
-        advance();
+      failed = "";
+      foreach (case_names[index]) begin
+        case_name = case_names[index];
+        load_case(problem);
+        if (problem != "") begin
+          $display("%s", problem);
+          failed = {failed, " ", case_name};
+          break;
+        end
+        run_case(passed);
+        if (!passed) failed = {failed, " ", case_name};
       end
 
-      report_figures();
-      for (int field = 0; field < FIELDS; field++)
-        if (field_mismatches[field] != 0)
-          $display("%s: %0d mismatches, first in cycle %0d", field_name(field), field_mismatches[field],
-                   field_first[field]);
-      $display("mismatches %0d, check errors %0d", mismatches, check_errors);
-      if (mismatches == 0 && check_errors == 0) $display("BENCH PASS");
-      else $display("BENCH FAIL: %0d mismatches, %0d check errors", mismatches, check_errors);
+      if (failed == "") $display("BENCH PASS");
+      else $display("BENCH FAIL: cases%s", failed);
       $finish;
     end
   end
