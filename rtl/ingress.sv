@@ -72,6 +72,7 @@ module ingress #(
 
   state_t      state;
   logic [31:0] nco_freq_reg;
+  logic [4:0]  step_reg;
   logic        freeze_reg;
   logic [11:0] port_i;
   logic [11:0] port_q;
@@ -225,7 +226,7 @@ module ingress #(
       ADDR_STATUS: read_value = {25'd0, framing, truncated, overrun, synced, window_valid, sweeping, frozen};
       ADDR_NCO_FREQ: read_value = nco_freq_reg;
       ADDR_DELAY: read_value = {22'd0, delay};
-      ADDR_STEP: read_value = {27'd0, step};
+      ADDR_STEP: read_value = {27'd0, step_reg};
       default: read_value = 32'd0;
     endcase
   end
@@ -301,13 +302,13 @@ module ingress #(
       freeze_reg <= 1'b0;
       nco_freq_reg <= 32'd0;
       delay <= 10'd2;
-      step <= 5'd10;
+      step_reg <= 5'd10;
     end else if (reg_write) begin
       case (field)
         ADDR_CONTROL: freeze_reg <= write_value[0];
         ADDR_NCO_FREQ: nco_freq_reg <= write_value;
         ADDR_DELAY: delay <= write_value[9:0];
-        ADDR_STEP: step <= write_value[4:0];
+        ADDR_STEP: step_reg <= write_value[4:0];
         default: ;
       endcase
     end
@@ -385,5 +386,6 @@ module ingress #(
   // rather than registers that clk_q has not cleared yet.
   assign nco_freq = rst_n ? nco_freq_reg : 32'd0;
   assign freeze_req = rst_n && freeze_reg;
+  assign step = rst_n ? step_reg : 5'd10;
 
 endmodule
