@@ -20,6 +20,9 @@ module clock_reset_tb;
   logic       frame_lost;
   logic       synced;
 
+`ifdef NETLIST
+  `include "netlist_dut.svh"
+`else
   clock_reset dut (
     .clk_f(clk_f),
     .scan_clk(scan_clk),
@@ -38,6 +41,21 @@ module clock_reset_tb;
     .frame_lost(frame_lost),
     .synced(synced)
   );
+`endif
+
+  // The netlist's register models switch 20 ps after their clock, so there the divided clocks
+  // and the synchronized resets follow their clock edge by that much instead of coinciding.
+`ifdef NETLIST
+  localparam realtime LAG = 0.05;
+  localparam string OBSERVED_AT = "the outputs of the clk_h and clk_q test multiplexers";
+`else
+  localparam realtime LAG = 0.0;
+  localparam string OBSERVED_AT = "clk_h_root and clk_q_root of clock_reset";
+`endif
+
+  function automatic logic follows(input realtime time_of_edge);
+    return $realtime >= time_of_edge && $realtime - time_of_edge <= LAG;
+  endfunction
 
   // clk_f at 1 GHz, rising at 0.5 ns + k
   initial begin
@@ -79,9 +97,23 @@ module clock_reset_tb;
   realtime h_rise_time = -100.0;
   realtime h_fall_time = -100.0;
 
+  // Alignment table
+  // Edges count from 1 at the first clk_f rise of the run (0.5 ns). A row holds the first two
+  // rises of clk_h and of clk_q after the edge of its event.
+  string row_event;
+  int    row_edge;
+  logic  row_open = 1'b0;
+  int    h_expected [2];
+  int    q_expected [2];
+  int    h_observed [2];
+  int    q_observed [2];
+  int    h_count;
+  int    q_count;
+  string table_rows [$];
+
   always @(posedge clk_q_root) begin
     if (running && !test_mode) begin
-      if ($realtime != clk_f_rise_time) begin
+      if (!follows(clk_f_rise_time)) begin
         fail("clk_q rose off a clk_f rising edge");
       end
       if (edge_count % 4 != q_target) begin
@@ -97,6 +129,10 @@ module clock_reset_tb;
         fail($sformatf("clk_q low phase of %0.3f ns", $realtime - q_fall_time));
       end
     end
+    if (row_open && edge_count > row_edge && q_count < 2) begin
+      q_observed[q_count] = edge_count;
+      q_count++;
+    end
     q_resync_pending = 1'b0;
     q_rise_edge = edge_count;
     q_rise_time = $realtime;
@@ -111,7 +147,7 @@ module clock_reset_tb;
 
   always @(posedge clk_h_root) begin
     if (running && !test_mode) begin
-      if ($realtime != clk_f_rise_time) begin
+      if (!follows(clk_f_rise_time)) begin
         fail("clk_h rose off a clk_f rising edge");
       end
       if (h_rise_edge >= 0 && !h_resync_pending && edge_count - h_rise_edge != 2) begin
@@ -120,6 +156,10 @@ module clock_reset_tb;
       if ($realtime - h_fall_time < 0.999) begin
         fail($sformatf("clk_h low phase of %0.3f ns", $realtime - h_fall_time));
       end
+    end
+    if (row_open && edge_count > row_edge && h_count < 2) begin
+      h_observed[h_count] = edge_count;
+      h_count++;
     end
     h_resync_pending = 1'b0;
     h_rise_edge = edge_count;
@@ -135,13 +175,13 @@ module clock_reset_tb;
 
   // Domain resets assert on their own clock edges
   always @(negedge rst_h_sync_n) begin
-    if (running && rst_f_n && $realtime != h_rise_time) begin
+    if (running && rst_f_n && !follows(h_rise_time)) begin
       fail("rst_h_sync_n fell off a clk_h rising edge");
     end
   end
 
   always @(negedge rst_q_sync_n) begin
-    if (running && rst_f_n && $realtime != q_rise_time) begin
+    if (running && rst_f_n && !follows(q_rise_time)) begin
       fail("rst_q_sync_n fell off a clk_q rising edge");
     end
   end
@@ -185,6 +225,90 @@ module clock_reset_tb;
     previous_phase = frame_phase;
   end
 
+  // Table rows
+  // clk_h rises with clk_q and two edges before and after it, and not at all between the event
+  // and the clk_h rise just before the first clk_q rise.
+  task automatic open_row(input string name, input int event_edge, input int first_q);
+    row_event = name;
+    row_edge = event_edge;
+    q_expected = '{first_q, first_q + 4};
+    if (first_q - 2 > event_edge) begin
+      h_expected = '{first_q - 2, first_q};
+    end else begin
+      h_expected = '{first_q, first_q + 2};
+    end
+    h_count = 0;
+    q_count = 0;
+    row_open = 1'b1;
+  endtask
+
+  function automatic string observed_text(input int first, input int second, input int count);
+    case (count)
+      0: return "none";
+      1: return $sformatf("%0d", first);
+      default: return $sformatf("%0d, %0d", first, second);
+    endcase
+  endfunction
+
+  task automatic close_row();
+    string h_text;
+    string q_text;
+    string h_wanted;
+    string q_wanted;
+    row_open = 1'b0;
+    h_text = observed_text(h_observed[0], h_observed[1], h_count);
+    q_text = observed_text(q_observed[0], q_observed[1], q_count);
+    h_wanted = $sformatf("%0d, %0d", h_expected[0], h_expected[1]);
+    q_wanted = $sformatf("%0d, %0d", q_expected[0], q_expected[1]);
+    if (h_text != h_wanted) begin
+      fail($sformatf("%s: clk_h rose at edges %s, expected %s", row_event, h_text, h_wanted));
+    end
+    if (q_text != q_wanted) begin
+      fail($sformatf("%s: clk_q rose at edges %s, expected %s", row_event, q_text, q_wanted));
+    end
+    table_rows.push_back($sformatf("%-28s %-6d %-10s %-10s %-10s %s", row_event, row_edge, h_wanted, h_text, q_wanted, q_text));
+  endtask
+
+  // The table is a reStructuredText simple table, written to clock_alignment.rst and the log.
+  task automatic write_table();
+    string rule;
+    string lines [$];
+    int    file;
+    rule = {{28{"="}}, " ", {6{"="}}, " ", {10{"="}}, " ", {10{"="}}, " ", {10{"="}}, " ", {10{"="}}};
+    lines.push_back(rule);
+    lines.push_back($sformatf("%-28s %-6s %-10s %-10s %-10s %s", "Event", "clk_f", "clk_h", "clk_h", "clk_q", "clk_q"));
+    lines.push_back($sformatf("%-28s %-6s %-10s %-10s %-10s %s", "", "edge", "expected", "observed", "expected", "observed"));
+    lines.push_back(rule);
+    foreach (table_rows[index]) begin
+      lines.push_back(table_rows[index]);
+    end
+    lines.push_back(rule);
+    $display("clk_f edges count from 1 at 0.5 ns, clocks observed at %s", OBSERVED_AT);
+    file = $fopen("clock_alignment.rst", "w");
+    if (file == 0) begin
+      fail("cannot write clock_alignment.rst");
+    end
+    foreach (lines[index]) begin
+      $display("%s", lines[index]);
+      if (file != 0) begin
+        $fdisplay(file, "%s", lines[index]);
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+  endtask
+
+`ifdef NETLIST
+  // Every register clock pin against its tree root, a quarter cycle after each clk_f edge
+  always @(clk_f) begin
+    #0.25;
+    if (armed) begin
+      check_clock_pins();
+    end
+  end
+
+`endif
   // Stimulus helpers
   task automatic expect_value(input logic actual, input logic expected, input string name);
     if (actual !== expected) begin
@@ -197,12 +321,15 @@ module clock_reset_tb;
   endtask
 
   // Release rst_f_n between edges and check the restart at the fixed phase.
-  task automatic release_f_reset();
+  task automatic release_f_reset(input string name);
     int release_edge;
     @(negedge clk_f);
     #0.2;
     rst_f_n = 1'b1;
     release_edge = edge_count;
+    // The first edge to sample rst_f_n high is release_edge + 1, and the synchronizer lets the
+    // divider go at the second edge after it.
+    open_row(name, release_edge + 1, release_edge + 3);
     q_target = (release_edge + 3) % 4;
     q_rise_edge = -100;
     h_rise_edge = -100;
@@ -225,6 +352,7 @@ module clock_reset_tb;
     @(posedge clk_q_root);
     #0.1;
     expect_value(rst_q_sync_n, 1'b1, "rst_q_sync_n at the second clk_q rise");
+    close_row();
   endtask
 
   // Send a sync pulse sampled at the next edge s whose count value is phase (2 agrees).
@@ -254,12 +382,14 @@ module clock_reset_tb;
     int expected_rise;
     send_pulse(phase, sample_edge);
     expected_rise = (phase == 2 || phase == 3) ? sample_edge + 2 : sample_edge + 6;
+    open_row($sformatf("resync in phase %0d", phase), sample_edge, expected_rise);
     @(posedge clk_q_root);
     if (edge_count != expected_rise) begin
       fail($sformatf("pulse sampled at edge %0d (phase %0d): clk_q rose at %0d, expected %0d", sample_edge, phase, edge_count, expected_rise));
     end
     $display("resync at phase %0d: sampled at edge %0d, clk_q rose at edge %0d", phase, sample_edge, edge_count);
     wait_cycles(28);
+    close_row();
   endtask
 
   // Assert and release rst_h_n or rst_q_n alone, away from any edge.
@@ -309,7 +439,12 @@ module clock_reset_tb;
 
   initial begin
     $dumpfile("clock_reset_tb.vcd");
+`ifdef NETLIST
+    // Only the bench's own signals, because the whole netlist would make a huge dump
+    $dumpvars(1, clock_reset_tb);
+`else
     $dumpvars(0, clock_reset_tb);
+`endif
     scan_clk = 1'b0;
     test_mode = 1'b0;
     rst_f_n = 1'b0;
@@ -327,7 +462,7 @@ module clock_reset_tb;
     expect_value(rst_q_sync_n, 1'b0, "rst_q_sync_n in reset");
     wait_cycles(3);
     sync_in = 1'b0;
-    release_f_reset();
+    release_f_reset("reset release at power-up");
     $display("reset release: first clk_q rise at the fixed phase");
     wait_cycles(16);
 
@@ -361,7 +496,7 @@ module clock_reset_tb;
       expect_value(frame_lost, 1'b0, "frame_lost while rst_f_n is held");
       expect_value(synced, 1'b0, "synced while rst_f_n is held");
     end
-    release_f_reset();
+    release_f_reset("reset release in mid-run");
     $display("rst_f_n in mid-run: restart at the fixed phase");
     wait_cycles(8);
     resync(3);
@@ -377,6 +512,10 @@ module clock_reset_tb;
       expect_value(clk_q_root, scan_clk, "clk_q_root in test mode");
     end
 
+    write_table();
+    if (table_rows.size() != 9) begin
+      fail($sformatf("the table has %0d rows, expected 9", table_rows.size()));
+    end
     if (errors == 0) begin
       $display("PASS");
       $finish;

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/clock_sim"
+out="${CLOCK_SIM_OUT:-$root/build/clock_sim}"
 cells="${FLOW_HOME:?FLOW_HOME must name the flow folder of OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"
 
@@ -27,14 +27,19 @@ if [ "$(grep -c '^module' "$models")" -ne 2 ]; then
   exit 1
 fi
 
-# CLOCK_RESET_RTL can name a changed copy of the unit, to show that the test catches it.
+# CLOCK_RESET_RTL and CLOCK_RESET_TB can name changed copies of the unit and of the bench, to
+# show that the test catches them.
 iverilog -g2012 -Wall -Wno-timescale -o "$out/clock_reset_tb.vvp" -s clock_reset_tb \
   "$models" \
   "$root/rtl/reset_sync.sv" \
   "$root/rtl/clock_mux.sv" \
   "${CLOCK_RESET_RTL:-$root/rtl/clock_reset.sv}" \
-  "$root/tests/clock_sim/clock_reset_tb.sv"
+  "${CLOCK_RESET_TB:-$root/tests/clock_sim/clock_reset_tb.sv}"
 
 cd "$out"
-vvp -n clock_reset_tb.vvp | tee clock_reset_tb.log
+{
+  echo "commit $(git -C "$root" rev-parse --short HEAD 2> /dev/null || echo unknown)"
+  git -C "$root" status --porcelain -- rtl tests/clock_sim 2> /dev/null | sed 's/^/local change /'
+  vvp -n clock_reset_tb.vvp
+} | tee clock_reset_tb.log
 grep -qx PASS clock_reset_tb.log
