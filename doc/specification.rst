@@ -8,7 +8,10 @@ fifth-order basis products, delays them to line up with the echo path, weights f
 from adaptive lookup tables, interpolates the estimate to 1 GS/s, moves it into the upstream band
 with an NCO and subtracts it from the received upstream samples. A sign-error LMS loop correlates
 the residual with the same basis products and updates the tables. The block is hardened flat on
-ASAP7 as one level, ``vashka_src``, with 20 SRAM macros.
+ASAP7 as one level, ``vashka_src``, with 20 SRAM macros and about 81,000 placed cells. That is
+the planned size as corrected after routing. The first estimate of about 50,000 cells did not
+count the scan, tree and hold repair growth of this kit, and the count by stage is in the
+floorplan description (Vashka-SRC floorplan, Cell count).
 
 This document is the plan of record. It defines every register transfer that is visible at the
 ports, so that the reference model (``model/vashka_model.py``) and the RTL can be written from it
