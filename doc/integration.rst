@@ -3,152 +3,300 @@ Vashka-SRC integration notes
 ============================
 
 Vashka-SRC is the spectral-regrowth canceller for one coax leg of the full-duplex node, and the
-chip holds four of them. Each is one flat block, ``vashka_src``, hardened on ASAP7 with about
-50,000 placed cells and 20 SRAM macros (16 ``fakeregfile_64x64`` for the delay line and 4
-``fakeram_256x64`` weight banks). It runs on one clock pin, ``clk_f`` at 1.0 GHz, and divides it on
-the block into ``clk_h`` (500 MHz) and ``clk_q`` (250 MHz). The data flows west to east, from the
-envelope port on the west edge to the cancelled samples on the east edge, with the upstream
-samples entering on the south edge. What is seen at every port and register, and in which cycle,
-is in the interface description (Vashka-SRC interface). These notes cover what the chip team
-needs to place, clock, reset, power and test the block.
+chip holds four of them. Each is one flat block, ``vashka_src``, hardened on ASAP7 with 20 SRAM
+macros (16 ``fakeregfile_64x64`` for the delay line and 4 ``fakeram_256x64`` weight banks) in a
+245.16 x 122.58 um outline. It runs on one clock pin, ``clk_f`` at 1.0 GHz, and divides it on the
+block into ``clk_h`` (500 MHz) and ``clk_q`` (250 MHz). Data flows west to east, from the envelope
+port on the west edge to the cancelled samples on the east edge, with the upstream samples
+entering on the south edge. What is seen at every port and in which cycle is in the interface
+description (Vashka-SRC interface). These notes cover what the chip team receives with the block
+and what it must provide to place, clock, reset, power and test it.
+
+Unless a figure names another run, the figures on this page come from run R8, the current
+database. The views are built again from the final run (R9 or later), and each figure marked as
+R8 below is then replaced by that run's.
 
 Hand-off views
 ==============
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed database. Each view
-also has its own target.
+``make views`` builds every view from the flow's final database into ``build/views/``, and
+``make views-check`` reads them back. The files marked as committed are kept in ``views/`` and are
+regenerated whenever the database changes. Each of them says on its first line that ``make views``
+generated it, and none holds a date, a host name or a path of the build machine, so two builds
+from one database give identical files.
 
-========================================= ========================= =====================
-View                                      File                      Target
-========================================= ========================= =====================
-layout                                    ``vashka_src.gds``        ``handoff-gds``
-abstract                                  ``vashka_src.lef``        ``handoff-lef``
-timing model, slow corner                 ``vashka_src_slow.lib``   ``handoff-lib``
-timing model, fast corner                 ``vashka_src_fast.lib``   ``handoff-lib``
-netlist                                   ``vashka_src.v``          ``handoff-netlist``
-parasitics                                ``vashka_src.spef``       ``handoff-spef``
-constraints, functional mode (``func``)   ``vashka_src_func.sdc``   ``handoff-sdc``
-constraints, scan shift mode (``shift``)  ``vashka_src_shift.sdc``  ``handoff-sdc``
-pin order                                 ``vashka_src.pins``       ``handoff-pins``
-========================================= ========================= =====================
+======================================= ========================= =========== ==========================================
+View                                    File                      Committed   Made by
+======================================= ========================= =========== ==========================================
+layout                                  ``vashka_src.gds``        no          copy of the flow's final GDS
+abstract                                ``vashka_src.lef``        yes         OpenROAD ``write_abstract_lef``, then the
+                                                                              obstructions below
+timing model, slow corner (SS, 0.63 V)  ``vashka_src_slow.lib``   yes         OpenSTA ``write_timing_model``
+timing model, fast corner (FF, 0.77 V)  ``vashka_src_fast.lib``   yes         OpenSTA ``write_timing_model``
+netlist                                 ``vashka_src.v``          no          copy of the flow's final netlist
+parasitics                              ``vashka_src.spef``       no          copy of the flow's final SPEF
+constraints, functional mode            ``vashka_src_func.sdc``   yes         OpenSTA ``write_sdc``
+constraints, scan shift mode            ``vashka_src_shift.sdc``  yes         OpenSTA ``write_sdc``
+pin order and clock insertion delay     ``vashka_src.pins``       yes         read from the final database
+======================================= ========================= =========== ==========================================
 
-The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V. The kit gives both SRAM
-macros typical-only Liberty, so the block's models use typical data for the macros at both corners
-and timing through them is an estimate. Hold at the macro inputs is checked with a 10% derate
-(55 ps against the macros' 50 ps). The kit also has no layout for these macros, so the GDS holds
-each of them as an empty cell of the macro's name, which must be filled at chip assembly.
+Abstract
+--------
 
-The netlist is flat, as the block is one level. The two SDC files are the constraints that the
-block is signed off with. They define ``clk_f`` on its pin, ``clk_h`` and ``clk_q`` as generated
-clocks on the outputs of their test multiplexers, and ``scan_clk`` in the shift mode, together
-with the port budgets of the interface description.
+The LEF gives the outline, every signal pin with its layer and shape, and the two supply pins.
+M1 to M7 are obstructed over the whole outline, because the block routes signals on M2 to M7. The
+power grid of the block continues on M8 and M9. Its M8 straps (1.6 um wide, one VDD and one VSS in
+every 10.8 um) are listed as obstructions, and its M9 straps are the ``VDD`` and ``VSS`` pins, 11
+of each, 1.6 um wide on a 21.6 um pitch. The chip grid connects to the block on the M9 straps, and
+chip signals may cross the block on M8 and M9 clear of the straps. Signal pins are on M5 on the
+north and south edges and on M4 on the east and west edges.
+
+Timing models
+-------------
+
+The timing models hold the functional mode, one corner each, and each corner is written in an
+analysis of its own. With both corners loaded, ``write_timing_model`` gives the fast model the
+slow clock-to-output delays (505 ps instead of 309 ps on ``cancel_valid`` in R8). They are made from the routed netlist and its parasitics with the functional constraints
+less ``set_driving_cell``, because ``write_timing_model`` would otherwise count the driver of the
+``clk_f`` port into every arc. Inputs are taken with an ideal edge, and the models carry no
+on-chip variation derate and no clock uncertainty, which the chip applies itself.
+
+Every arc refers to the rising edge of ``clk_f``: setup and hold arcs on the inputs and
+clock-to-output arcs on the outputs. ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0 in
+the functional mode and have no arcs. ``write_timing_model`` only makes arcs against clocks that
+are defined on a port, so the ports that the block times on ``clk_h`` or ``clk_q`` got none at
+first. The model is therefore written twice, the second time with ``clk_h`` and ``clk_q`` also
+defined on the ``clk_f`` pin, and the arcs of both are merged. Where both models have an arc, the
+script requires them to agree. The arcs of a port on ``clk_q`` count from the ``clk_f`` edge at
+which ``clk_q`` rises (see `Divided clocks and the sync pulse`_).
+
+The ``clk_f`` pin carries the tool's min and max clock tree path arcs, which span every ``clk_f``
+sink including the divider registers near the pin (24.3 to 287.7 ps for the rising edge at SS,
+R8). The insertion delay of ``clk_h`` and ``clk_q``, which are made inside, cannot be given as an
+arc, so each model states all three clocks in its header comment. The clock-to-output arcs include the insertion
+delay. OpenSTA takes the clock tree path back out of them while the clock is ideal, so the block
+must be timed with a propagated ``clk_f``.
+
+The resets have setup (recovery) arcs into their synchronisers and no hold arcs. The block's own
+constraints treat them as asynchronous (see `Resets`_).
+
+Netlist and parasitics
+----------------------
+
+The netlist is flat, as the block is one level. The kit has one set of extraction rules, which the
+flow uses for its one extraction, so the single SPEF serves the slow and the fast corner alike.
+
+Constraints
+-----------
+
+The two SDC files are the constraints that the block is signed off with, as OpenSTA reads them on
+the final database. Every value is resolved to a number, and nothing is sourced from the build
+machine. They define ``clk_f`` on its pin, ``clk_h`` and ``clk_q`` as generated clocks on the
+outputs of their test multiplexers, and ``scan_clk`` in the shift mode, with the port budgets of
+the interface description, the derates, the case analysis and the reset exceptions.
+
+A port delay counts from the clock arrival at the register named by ``-reference_pin``. This is
+the register nearest the mean arrival of its clock, chosen with both corners loaded, so the same
+file holds at SS and FF. A 500 ps input budget therefore means that the data reaches the pin at
+most 500 ps after the clock edge reaches the block's average register of that clock, not 500 ps
+after the edge at the clock pin.
+
+Pin order
+---------
+
+``vashka_src.pins`` lists every pin with its side, layer, centre and size in um, each side by
+rising coordinate, followed by the ``clk_f`` insertion delay at both corners.
+
+Read-back
+---------
+
+``make views-check`` reads the views in the tools and fails on any of these:
+
+- Each Liberty model is read by OpenSTA as one instance in a wrapper that has the ports of the
+  final netlist. The model must have every port, min and max clock tree path arcs on ``clk_f``, a
+  setup or hold arc from ``clk_f`` to every input and a clock-to-output arc from ``clk_f`` to
+  every output, except the three static ports above. With a 1 GHz propagated clock and zero port
+  delays, every output must be constrained.
+- Each SDC is read by OpenSTA on the final netlist and SPEF at SS. Reading must give no message,
+  the mode's clocks must exist, every port other than the mode's static ports and the other
+  mode's clock must have a finite setup slack, and ``report_checks`` must run.
+- The LEF is read by OpenROAD. Its pins must be exactly the netlist's ports plus ``VDD`` (power)
+  and ``VSS`` (ground), each with a shape on a metal layer, and M1 to M7 must be obstructed over
+  the whole outline. The bounding box of the GDS top cell, read with KLayout, must equal the LEF
+  ``SIZE`` at the origin, and every row of the pin table must sit on a LEF shape of that pin and
+  layer.
+- Every committed view must begin with its generator line and hold no date, host name or path
+  of the build machine.
+
+``tests/views_check/run.sh --self-test`` plants one defect in each of four copies of the views (a
+model port without arcs, a port without output delay, an outline 1 um too wide, a pin table
+without its first line) and passes only if each is caught.
 
 Clocks
 ======
 
-The block has two clock pins on the north edge, ``clk_f`` and ``scan_clk`` beside it. ``clk_f``
-passes through a test multiplexer to the root of its tree. The divide-by-2 and divide-by-4
-registers on ``clk_f`` feed their own test multiplexers, whose outputs are the roots of the
-``clk_h`` and ``clk_q`` trees, and every ``clk_q`` rising edge is also a rising edge of ``clk_h``
-and of ``clk_f``. In the shift mode all three multiplexers select ``scan_clk`` (100 MHz), and the
-dividers are bypassed.
+``clk_f`` enters on the north edge, at the boundary between the delay-line field and the
+weighting field, with ``scan_clk`` beside it. It passes through a test multiplexer to the root of
+its tree. The divide-by-2 and divide-by-4 registers on ``clk_f`` feed their own test
+multiplexers, whose outputs are the roots of the ``clk_h`` and ``clk_q`` trees, so in functional
+operation the chip provides ``clk_f`` only. In the shift mode all three multiplexers select ``scan_clk``.
 
-The block's trees are held to these budgets, counted from the ``clk_f`` pin:
+.. Figures of run R8. Replace them with the final run's when its views are committed.
 
-====== ======================== ==========================
-Clock  Insertion delay budget   Skew within the clock
-====== ======================== ==========================
-clk_f  350 ps                   80 ps
-clk_h  420 ps                   80 ps
-clk_q  420 ps                   80 ps
-====== ======================== ==========================
+Insertion delay from an ideal rising edge at the ``clk_f`` pin to the clock pins of each clock's
+registers, with routed parasitics and without derates (R8, from the timing model headers and the
+pin table):
 
-Skew between clocks is also held to 80 ps at every register pair that crosses from one clock to
-another. The neighbouring blocks balance their own ``clk_f`` trees to 350 ps and trade unretimed
-1 GHz paths with this block, so the chip tree must bring ``clk_f`` to their clock pins and to ours
-with matched delay.
+====== ===================== =====================
+Clock  SS, min to max (ps)   FF, min to max (ps)
+====== ===================== =====================
+clk_f  258.5 to 287.7        164.2 to 192.6
+clk_h  314.9 to 322.5        191.7 to 198.0
+clk_q  280.1 to 306.0        174.2 to 201.1
+====== ===================== =====================
 
-Sync pulse
-----------
+With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 235.7 to 302.1 ps
+at SS. The project's clock report, whose constraints drive the pin with a ``BUFx4_ASAP7_75t_L``,
+gives 305.1 ps for the latest ``clk_f`` register at SS in R8. The divided clocks arrive later than
+``clk_f`` because their path includes the divider register and the test multiplexer. The block
+holds them to within 0 to 70 ps after ``clk_f`` at crossing registers itself, with the miss listed
+under `Open items`_.
+
+The neighbouring blocks balance their own ``clk_f`` trees to 350 ps, and they trade unretimed
+1 GHz paths with this block. The clock owner must therefore bring ``clk_f`` to this block's pin
+later than to the neighbours' pins, by 350 ps less the block's insertion delay. Balanced on the
+latest ``clk_f`` register at SS, that is 350 - 287.7 = 62.3 ps (R8, nominal), or 47.9 ps against
+the derated 302.1 ps. At FF the delay to add is the neighbours' FF insertion less 192.6 ps. The
+variation of the added delay is the clock owner's.
+
+Divided clocks and the sync pulse
+---------------------------------
+
+Every ``clk_q`` rising edge is a ``clk_f`` rising edge, namely the one that starts phase 0 of a
+frame, and every ``clk_q`` rising edge is also a ``clk_h`` rising edge. The envelope inputs
+(``env_i``, ``env_q``, ``env_valid``, ``env_cfg``) and the response outputs (``rsp_data``,
+``rsp_valid``) run on ``clk_q``. The envelope source changes its words only in the phase 0 cycle
+and holds them for the four cycles of the frame, and the response is launched at a ``clk_q``
+edge and held for the frame. At chip level these ports are timed from ``clk_f`` as four-cycle
+paths (``set_multicycle_path -setup 4`` and ``-hold 3``) between the phase 0 edges. The Liberty
+arcs of these ports count from that same edge.
 
 The chip sets the phase of every block's divide-by-4 with one chip-wide sync pulse on
-``sync_in`` (west edge, on ``clk_f``). All four cancellers and the envelope source must share this
-phase, because the envelope and response ports are timed on ``clk_q``. A pulse is one ``clk_f``
-cycle of ``sync_in`` high. A pulse that agrees with the running phase changes nothing, so it can
-be repeated at any time. A pulse that disagrees stretches one frame of the block by one to three
+``sync_in`` (west edge, timed on ``clk_f`` with a 500 ps input budget). All four cancellers and
+the envelope source must share this phase. A pulse is one ``clk_f`` cycle of ``sync_in`` high,
+and a pulse driven in cycle t asks for a ``clk_q`` rising edge at the start of cycle t + 3, or at
+any multiple of four cycles later. A pulse that agrees with the running phase changes nothing, so
+it can be repeated at any time. A pulse that disagrees stretches one frame by one to three
 cycles. That frame and the next four are lost, no weight is written in them, and no estimate is
-subtracted until the delay line has refilled after them. The cycle-level rule is in the interface
+subtracted until the delay line has refilled. The cycle-level rules are in the interface
 description (Sync and lost frames).
 
-Pins
-====
+Resets
+======
 
-The pins are placed on these edges:
+Each clock domain has its own active-low reset pin on the north edge. All three are asynchronous
+at the pin. The block bounds the wire from each pin to its synchroniser to 1000 ps and has no hold
+check on them, so the chip needs no timing relation between a reset and ``clk_f``.
 
-====== =================================================== =========================================
-Edge   Pins                                                Position
-====== =================================================== =========================================
-north  ``clk_f``                                           boundary between the delay-line field and
-                                                           the weighting field
-north  ``scan_clk``                                        next to ``clk_f``
-north  ``rst_f_n``, ``rst_h_n``, ``rst_q_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-west   ``sync_in``, ``env_i[11:0]``, ``env_q[11:0]``,
-       ``env_valid``, ``env_cfg``, ``rsp_data[7:0]``,
-       ``rsp_valid``
-south  ``us_i[13:0]``, ``us_q[13:0]``, ``us_valid``        eastern half
-east   ``cancel_i[13:0]``, ``cancel_q[13:0]``,             southern half
-       ``cancel_valid``
-====== =================================================== =========================================
+=========== ================================ ==========================================================
+Reset       Minimum length                   Effect
+=========== ================================ ==========================================================
+``rst_f_n`` 4 ``clk_f`` cycles               every domain, the divided clocks stop low, the banks are
+                                             cleared in 256 sweep frames after release
+``rst_h_n`` 2 ``clk_h`` periods (4 cycles)   interpolator stage 2, synchronised on assertion and
+                                             release
+``rst_q_n`` 2 ``clk_q`` periods (8 cycles)   ingress, packet parser, configuration registers and the
+                                             ``clk_q`` pipelines, synchronised on assertion and release
+=========== ================================ ==========================================================
 
-The pin order and the coordinates of every pin are generated from the layout into
-``build/handoff/vashka_src.pins``, for the top-level clock owner and the chip floorplan. The
-cancelled samples are timed with a 10 fF load, because they cross a routing channel to the
-channelizer.
-
-Reset sequence
-==============
-
-Each clock domain has its own active-low reset pin. The chip must apply this sequence at power-up:
+The minimum lengths count periods of the domain's own running clock. At power-up the chip must
+apply this sequence:
 
 1. Hold ``rst_f_n`` low for at least 4 ``clk_f`` cycles with ``clk_f`` running. This resets every
-   domain, whatever ``rst_h_n`` and ``rst_q_n`` do, and stops the divided clocks low.
+   domain, whatever ``rst_h_n`` and ``rst_q_n`` do.
 2. Release ``rst_f_n``. The divider restarts at a fixed phase.
 3. Send a sync pulse, timed so that it is sampled at the second ``clk_f`` edge after the first edge
    that samples ``rst_f_n`` high, or later. Envelope words and packets are ignored until a pulse
    has been seen.
 4. Start the envelope traffic and configure the block by packets. For the first 256 sweep frames
-   the banks are cleared and bank commands are answered BUSY, which STATUS.sweeping shows.
+   bank commands are answered BUSY, which STATUS.sweeping shows.
 
-``rst_h_n`` and ``rst_q_n`` can also be used alone, for at least 2 ``clk_h`` periods and 2
-``clk_q`` periods respectively. They are synchronised on assertion as well as release, and they
-need no new sync pulse. ``rst_q_n`` returns the configuration registers to their reset values, so
-the block must be configured again after it.
+``rst_h_n`` and ``rst_q_n`` can also be used alone and need no new sync pulse. ``rst_q_n``
+returns the configuration registers to their reset values, so the block must be configured again
+after it.
+
+Ports, drivers and loads
+========================
+
+The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, 4 fF on every output and
+10 fF on the cancelled samples, which cross a routing channel to the channelizer. The chip must
+stay within these and within the port budgets of the interface description: 500 ps into
+``sync_in`` and the envelope, 450 ps into the upstream samples, 550 ps out of the cancelled
+samples and 450 ps out of the response, each counted from the block's mean register arrival of
+the port's clock. The pins are placed as follows:
+
+====== ================================================================ ==============================
+Edge   Pins                                                             Position
+====== ================================================================ ==============================
+north  ``clk_f``, ``scan_clk``, ``rst_f_n``, ``rst_h_n``, ``rst_q_n``,  x = 109.7 to 120.3 um,
+       ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  ``clk_f`` westmost
+west   ``sync_in``, ``env_i[11:0]``, ``env_q[11:0]``, ``env_valid``,    y = 33.8 to 88.9 um
+       ``env_cfg``, ``rsp_data[7:0]``, ``rsp_valid``
+south  ``us_i[13:0]``, ``us_q[13:0]``, ``us_valid``                     x = 196.8 to 239.5 um
+east   ``cancel_i[13:0]``, ``cancel_q[13:0]``, ``cancel_valid``         y = 6.1 to 59.4 um
+====== ================================================================ ==============================
+
+The coordinates of every pin are in ``vashka_src.pins`` (R8 layout).
 
 Power
 =====
 
-For static IR-drop analysis the SRAM macros are taken at 3.5 mW per weight bank and 1.2 mW per
-delay-line macro, which is 14 mW for the four banks and 19.2 mW for the sixteen delay-line macros.
-The limit on static drop is 2% of the supply on each rail in all. It is shared with the levels
-above the block, because the drop in the chip grid up to the block's supply pins adds to the drop
-inside it. The block's own figure is in the README table of results, so that the chip grid can be
-budgeted against the rest.
+.. Figures of run R8. Replace them with the final run's when its views are committed.
+
+The block draws 92.04 mW on the workload at sign-off, of which 68.1 mW are the macros' stated
+figures (sign-off R8). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
+bank and 1.2 mW per delay-line macro. The static drop inside
+the block is 1.23% of the supply (8.6 mV, sign-off R8). The limit of 2% per rail is shared with
+the levels above, because the drop in the chip grid up to the block's M9 pins adds to the drop
+inside it, so the chip grid may drop at most 0.77% on each rail (R8).
+
+The kit has typical-only Liberty and no layout for the two SRAM macros. The block's timing models
+use the typical macro data at both corners with a 10% derate in sign-off, so timing through the
+macros is an estimate. The GDS holds each macro as an empty cell of the macro's name, which must be
+filled at chip assembly.
 
 Scan
 ====
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk`` at 100 MHz.
-For shifting, ``test_mode`` and ``scan_en`` are both 1. The chains are balanced to within 10% in
-length and ordered by location, with a lockup latch wherever a chain passes from one clock tree to
-another. The reset synchronisers, the divider and the sync capture registers are not on the chains.
-In functional operation ``test_mode`` and ``scan_en`` are held at 0. Only the functional and shift
-modes are constrained.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops and three of 724
+(R8), all on the north edge. For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
+held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
+chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
+another. The reset synchronisers, the divider and the sync capture registers are not on the
+chains. In functional operation ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0. Only
+the functional and shift modes are constrained, and the shift-mode budgets are 30% of the
+``scan_clk`` period (3000 ps) on every port.
 
-Status
-======
+Open items
+==========
 
-The block is not signed off yet. The table of targets against measured results in the README
-gives the current state of every target, and views handed off before sign-off carry the open
-items listed there.
+.. Items of run R8. Replace them with those of the final run when its views are committed.
+
+The block signs off (R8), and these items remain open in the project's list of pending misses:
+
+- Most macro clock pins lead their registers by 12.8 to 29.9 ps instead of 30 to 50 ps (25 of 36,
+  clock report, SS, R8). Skew including the macros is within 80 ps.
+- ``clk_q`` reaches some crossing registers up to 5.3 ps (SS) and 15.3 ps (FF) before ``clk_f``
+  instead of 0 to 70 ps after (clock report, R8). Hold at these registers is met in sign-off.
+- 2 of 50 drawn mutants survive the testbench, and no port-level test can show them.
+- The routed layout has 81,234 cells (R8) against the plan's about 50,000.
+
+The read-back of the views also finds a gap in the shift constraints. Read on the final
+database, they leave scan ports ``scan_in[4]``, ``scan_in[5]``, ``scan_out[3]`` and
+``scan_out[4]`` and 1,502 endpoints unconstrained (R8). These chains pass through the flops behind
+the clock gate of the LMS update (``u_lms_update.u_clock_gate``). With its ``SE`` pin held at 1 by
+``test_mode``, OpenSTA uses only the gate's conditional arc, which passes the falling edge of
+``scan_clk`` and not the rising one, so those flops are never clocked in the shift analysis. The
+scan shift simulation flushes all eight chains of the routed netlist (R8), so the chains work, but
+their shift timing behind that gate is not checked, and ``make views-check`` fails on the shift
+constraints until it is.

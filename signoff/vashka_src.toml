@@ -45,3 +45,27 @@ scheme = "synchroniser"
 from = ["rst_h_n", "rst_q_n"]
 modes = ["func"]
 reason = "lone domain resets, synchronised on assertion and release by their own two-stage synchronisers"
+
+[[rebuilt]]
+committed = "views/vashka_src.lef"
+built = "build/views/vashka_src.lef"
+
+[[rebuilt]]
+committed = "views/vashka_src_slow.lib"
+built = "build/views/vashka_src_slow.lib"
+
+[[rebuilt]]
+committed = "views/vashka_src_fast.lib"
+built = "build/views/vashka_src_fast.lib"
+
+[[rebuilt]]
+committed = "views/vashka_src_func.sdc"
+built = "build/views/vashka_src_func.sdc"
+
+[[rebuilt]]
+committed = "views/vashka_src_shift.sdc"
+built = "build/views/vashka_src_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vashka_src.pins"
+built = "build/views/vashka_src.pins"
