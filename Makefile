@@ -13,12 +13,17 @@ help:
 	@echo "  make place            through detailed placement"
 	@echo "  make cts              clock trees and the repair after them"
 	@echo "  make route            global and detailed routing, antenna repair, filler cells"
+	@echo "  make eco              clock ECO on the routed database, with hold repair"
 	@echo "  make final            final report and GDS"
-	@echo "  make signoff          the whole flow, then every sign-off check"
+	@echo "  make views            hand-off views of the final layout into build/views"
+	@echo "  make views-check      read the hand-off views back in OpenSTA, OpenROAD and KLayout"
+	@echo "  make signoff          the whole flow and the views, then every sign-off check"
 	@echo "  make floorplan-size   size the die and fields from the synthesized area"
 	@echo "  make floorplan-check  hold the placed design to the floorplan and scan targets"
 	@echo "  make scan-shift-sim   flush every scan chain of the routed netlist"
+	@echo "  make clock-sim-netlist  the clock and reset bench on the routed netlist"
 	@echo "  make clock-report     insertion delay, skew and crossing alignment of the routed layout"
+	@echo "  make path-report      worst path of each group and the hold buffers of the routed layout"
 	@echo "  make clean-flow       remove the flow's build folder"
 
 # ==============================================================================
@@ -60,10 +65,11 @@ STAGE = $(PYTHON) flow/stage.py \
 	--settings floorplan=flow/floorplan.mk \
 	--settings cts=flow/cts.mk \
 	--settings route=flow/route.mk \
+	--settings eco=flow/eco.mk \
 	--settings final=flow/final.mk \
 	--tools "$(TOOL_VERSIONS)"
 
-.PHONY: synth floorplan place-gp place cts route final
+.PHONY: synth floorplan place-gp place cts route eco final
 synth:
 	$(STAGE) --result $(FLOW_RESULTS)/1_synth.odb synth \
 		do-yosys-canonicalize do-yosys do-1_synth
@@ -88,9 +94,14 @@ route: cts
 	$(STAGE) --result $(FLOW_RESULTS)/5_route.odb route \
 		do-5_1_grt do-5_1_shift_hold do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: route
+# The clock ECO's settings and step come from a makefile of their own, read after the flow's
+eco: route
+	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/eco.mk' --result $(FLOW_RESULTS)/6_1_fill.odb eco \
+		do-5_4_clock_eco
+
+final: eco
 	$(STAGE) --result $(FLOW_RESULTS)/6_final.gds final \
-		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+		do-6_final.sdc do-6_report do-gds
 
 # The die follows synthesis only when asked: this rewrites the sized lines of
 # flow/floorplan.mk, which then stay as they are until the next sizing.
@@ -135,7 +146,7 @@ cases:
 
 .PHONY: clock-sim
 clock-sim:
-	bash tests/clock_sim/run.sh
+	FLOW_HOME=$(FLOW_HOME) bash tests/clock_sim/run.sh
 
 .PHONY: xprop-sim
 xprop-sim:
@@ -161,12 +172,37 @@ clock-report: ODB = $(FLOW_RESULTS)/6_final.odb
 clock-report:
 	ODB=$(ODB) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash tests/clock_report/run.sh
 
+# Worst path of each group and the hold buffer breakdown of the routed database
+.PHONY: path-report
+path-report: ODB = $(FLOW_RESULTS)/6_final.odb
+path-report:
+	ODB=$(ODB) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash tests/path_report/run.sh
+
 # Scan shift through the eight chains of the routed netlist
 NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 .PHONY: scan-shift-sim
 scan-shift-sim:
 	FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) bash tests/scan_shift_sim/run.sh
+
+# The clock and reset bench on the routed netlist, bound to the unit's cells by instance name
+.PHONY: clock-sim-netlist
+clock-sim-netlist:
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) bash tests/clock_sim_netlist/run.sh
+
+# Hand-off views of the final layout into build/views, and their read-back. The committed
+# copies in views/ are taken from build/views.
+VIEWS_INPUT ?= $(FLOW_RESULTS)
+VIEWS_OUT   ?= build/views
+
+.PHONY: views
+views: final
+	VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+		PYTHON=$(PYTHON) bash scripts/views/make_views.sh
+
+.PHONY: views-check
+views-check:
+	VIEWS_OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash tests/views_check/run.sh
 
 # Testbench on the RTL, with coverage and mutants
 .PHONY: bench
@@ -180,11 +216,14 @@ early: place-gp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -v \
 		--out $(SIGNOFF_OUT)/early
 
-# Every check on the final layout, from whatever the flow has to build first
+# Every check on the final layout, from whatever the flow has to build first. SIGNOFF_ARGS can
+# add --record (a run whose figures go into runs/signoff.csv) or --release.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
-signoff: final
+signoff: views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -193,11 +232,12 @@ signoff: final
 .PHONY: own-checks
 own-checks:
 	status=0; \
-	for check in clock-sim xprop-sim loop-latency scan-shift-sim; do \
+	for check in clock-sim clock-sim-netlist xprop-sim loop-latency scan-shift-sim; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory vt-mix ODB=$(FLOW_RESULTS)/6_final.odb || { echo "own check vt-mix failed"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report || { echo "own check clock-report failed"; status=1; }; \
+	$(MAKE) --no-print-directory views-check || { echo "own check views-check failed"; status=1; }; \
 	exit $$status
 
 # The test command of continuous integration

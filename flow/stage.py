@@ -20,6 +20,7 @@ STAGES = [
     ("place", set()),
     ("cts", {"cts"}),
     ("route", {"grt", "route"}),
+    ("eco", set()),
     ("final", {"final"}),
 ]
 STAGE_NAMES = [name for name, _ in STAGES]

@@ -309,6 +309,7 @@ foreach entry $macro_pins {
     }
   }
   set drivers [lsort -unique $drivers]
+  set feeds($name) $drivers
   if { $drivers == {} } {
     lappend problems "no register drives the port of $name"
     line [format "%-44s %-6s %10.1f %8d %-18s %9s %8s" $name $clock_of($name) $arrival_of($name) 0 - - -]
@@ -327,6 +328,28 @@ foreach entry $macro_pins {
     [llength $drivers] [join [lmap {clock count} $by_clock { format "%s %d" $clock $count }] ", "] $mean $lead]
 }
 line "Lead is the mean arrival at the registers that feed the port minus the arrival at the pin."
+
+# Sink table for the clock ECO
+# One line a sink (arrival and the instance that drives its clock net), a crossing pair or a
+# register that feeds a macro clock pin's port.
+if { [info exists ::env(SINK_TABLE)] && $::env(SINK_TABLE) != "" } {
+  set table [open $::env(SINK_TABLE) w]
+  foreach name [lsort [array names arrival_of]] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    puts $table [format "sink %s %s %s %.2f %s" $name $clock_of($name) $kind_of($name) \
+      $arrival_of($name) [$driver getName]]
+  }
+  foreach {launch_clock capture_clock} $directions {
+    foreach pair $group_pairs($launch_clock,$capture_clock) {
+      puts $table "pair [lindex $pair 2] [lindex $pair 3]"
+    }
+  }
+  foreach name [lsort [array names feeds]] {
+    puts $table "feeds $name [join $feeds($name) " "]"
+  }
+  close $table
+}
 
 # Verdicts
 set failed 0

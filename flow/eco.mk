@@ -1,0 +1,14 @@
+# Clock ECO settings
+# Rounds on the routed database: delay on clk_q leaves for the crossing window, macro pin
+# buffers for the lead, hold repair, and routing of the changed nets. The last round's
+# database is the one that the final stage reads.
+export CLOCK_ECO_SCRIPT = $(FLOW_DIR)/clock_eco.sh
+export CLOCK_ECO_TCL    = $(FLOW_DIR)/clock_eco.tcl
+export CLOCK_ECO_EXTRACT_TCL = $(FLOW_DIR)/clock_eco_extract.tcl
+export CLOCK_REPORT_TCL = $(PROJECT_DIR)/scripts/clock_report.tcl
+export CLOCK_ECO_ROUNDS = 2
+
+.PHONY: do-5_4_clock_eco
+do-5_4_clock_eco:
+	($(TIME_CMD) bash $(CLOCK_ECO_SCRIPT)) > $(LOG_DIR)/5_4_clock_eco.log 2>&1 \
+		|| (tail -n 30 $(LOG_DIR)/5_4_clock_eco.log; exit 1)
