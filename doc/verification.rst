@@ -15,7 +15,20 @@ different engineers from the same document.
 Bench runs
 ==========
 
-All twelve runs pass on the RTL, in about one second of Verilator time together.
+A run replays one case or a list of cases back to back, because sign-off allows twelve runs.
+Each of the three reset runs begins with ``reset_start``, run from the simulator's random start
+state (``+verilator+rand+reset+2`` with seeds 4, 5 and 6), in which every register and SRAM word
+is random at time zero. Later cases in a run start from whatever the one before left, which the
+model treats as unknown until their first ``rst_f_n``. In the reset cases ``rsp_data`` is also
+compared while ``rsp_valid`` is low, and the upstream samples around each reset are full scale
+with random gaps. All twelve runs pass on the RTL, in about one second of Verilator time
+together.
+
+The reset cases first failed in ``resets``, ``reset_alone``, ``reset_cross`` and ``delay``,
+because the LMS update kept the programmed STEP for one frame after ``rst_q_n`` took the
+``clk_q`` domain into reset, where the specification reads every configuration output as its
+reset value (Vashka-SRC specification, Registers). The RTL now gates STEP as it gates NCO_FREQ
+and the freeze request.
 
 ============ ======= ========================================================================
 Run          Cycles  What it exercises
@@ -26,8 +39,16 @@ weights      4,456   NOT_FROZEN and BUSY, writes to every bank at bins 0, 90, 99
 delay        11,436  D of 2, 1000 and changed mid-stream; rst_q_n then the largest D
 freeze       9,948   freeze and unfreeze with writes in flight, packet writes while frozen
 adapt        20,276  adaptation at STEP_MIN on a model-made echo; prints the figure
+reset_start  1,767   rst_f_n alone for 4 cycles from a random start (seeds 4, 5, 6), the first word
+                     at the first clk_q edge out of reset, bins 0 and 255 of every bank zero after
+                     the sweep
 resets       6,644   each reset alone in mid-traffic, with a packet or response in flight
+reset_alone  5,430   each reset alone at exactly its minimum length from every phase, a word in the
+                     last frame in reset and a packet, payload bytes or a sample in the first frame
+                     after it
 reset_all    4,976   all resets together at their minimum length, started in each phase
+reset_cross  13,879  each reset from each of the 8 cycles of a weight read crossing clk_q to clk_f
+                     and back, with the estimate crossing clk_h to clk_f
 sync         6,392   agreeing and disagreeing sync pulses, a bank write pending across lost frames
 us_gap       6,080   a 700-cycle upstream gap during adaptation leaves the weights unchanged
 bins         13,760  a bin-dependent echo over every bin, with samples on bin edges
@@ -70,41 +91,52 @@ caught by the ``bins`` and ``test_clock`` runs.
 The project's own checks
 ========================
 
-======================== ======================== ==================================================
-Target                   Check                    How it was seen to fail
-======================== ======================== ==================================================
-``make clock-sim``       four-state clock         seven changed copies of the clock and reset unit
-                         simulation               (hold count off by one, a loaded count, four lost
-                                                  frames, an asynchronous lone reset, and others)
-                                                  each fail it
-``make cases-check``     generated cases equal    a case file edited by hand is reported by ``diff``
-                         their generator
-``make floorplan-check`` floorplan and scan       a settings file that puts ``us_valid`` on the west
-                         targets                  edge gives "port us_valid is not on the west edge"
-                                                  and exit status 1
-``make xprop-sim``       four-state simulation of two changed copies of the ingress fail it. Without
-                         the whole block          the reset of the response register, ``rsp_valid``
-                                                  is unknown from cycle 16, and with ``cfg_valid``
-                                                  taken without ``env_valid``, ``rsp_data`` is
-                                                  unknown in a response from cycle 245
-``make loop-latency``    weight loop latency      a changed LMS unit that delays the residual by 20
-                                                  cycles lands its last writes 42 to 46 cycles after
-                                                  K, and one that takes E from the frame before
-                                                  fails the sign check of E
-``make vt-mix``          SLVT share of the cells  a copy of the placed database with every third LVT
-                                                  cell swapped to SLVT gives 39.2% and exit status 1
-``make scan-shift-sim``  scan shift through the   a copy of the netlist with one scan input tied low
-                         eight chains of the      (chain 4 shows 426 flops), one with two chains
-                         routed netlist           crossed (411 mismatches in each), and chain reports
-                                                  with a wrong parity, wrong lengths or a missing flop
-                                                  each fail it (``run.sh --selftest``)
-``make clock-report``    clock insertion, skew    the R5 layout fails on the clk_q skew (157.7 ps
-                         and crossing alignment   with the register files), the macro lead (30 of
-                                                  36 pins outside 30 to 50 ps) and, at the fast
-                                                  corner, the clk_q window; a copy with one clk_h
-                                                  clock pin disconnected gives "no clock reaches"
-                                                  and exit status 1
-======================== ======================== ==================================================
+========================== ======================== ==================================================
+Target                     Check                    How it was seen to fail
+========================== ======================== ==================================================
+``make clock-sim``         four-state clock         seven changed copies of the clock and reset unit
+                           simulation               (hold count off by one, a loaded count, four lost
+                                                    frames, an asynchronous lone reset, and others)
+                                                    each fail it, and a bench copy with a wrong clk_h
+                                                    expectation fails on three resyncs
+``make clock-sim-netlist`` clock bench on the       a missing netlist, the clk_q multiplexer fed from
+                           routed netlist           clk_h_div, a clk_h register clocked from the clk_f
+                                                    pin and rst_h_n cut from its synchroniser each
+                                                    fail it (``run.sh --selftest``)
+``make cases-check``       generated cases equal    a case file edited by hand is reported by ``diff``
+                           their generator
+``make floorplan-check``   floorplan and scan       a settings file that puts ``us_valid`` on the west
+                           targets                  edge gives "port us_valid is not on the west edge"
+                                                    and exit status 1
+``make xprop-sim``         four-state simulation of two changed copies of the ingress fail it. Without
+                           the whole block          the reset of the response register, ``rsp_valid``
+                                                    is unknown from cycle 16, and with ``cfg_valid``
+                                                    taken without ``env_valid``, ``rsp_data`` is
+                                                    unknown in a response from cycle 245
+``make loop-latency``      weight loop latency      a changed LMS unit that delays the residual by 20
+                                                    cycles lands its last writes 42 to 46 cycles after
+                                                    K, and one that takes E from the frame before
+                                                    fails the sign check of E
+``make vt-mix``            SLVT share of the cells  a copy of the placed database with every third LVT
+                                                    cell swapped to SLVT gives 39.2% and exit status 1
+``make scan-shift-sim``    scan shift through the   a copy of the netlist with one scan input tied low
+                           eight chains of the      (chain 4 shows 426 flops), one with two chains
+                           routed netlist           crossed (411 mismatches in each), and chain reports
+                                                    with a wrong parity, wrong lengths or a missing flop
+                                                    each fail it (``run.sh --selftest``)
+``make clock-report``      clock insertion, skew    the R5 layout fails on the clk_q skew (157.7 ps
+                           and crossing alignment   with the register files), the macro lead (30 of
+                                                    36 pins outside 30 to 50 ps) and, at the fast
+                                                    corner, the clk_q window; a copy with one clk_h
+                                                    clock pin disconnected gives "no clock reaches"
+                                                    and exit status 1
+``make views-check``       hand-off views read back four copies of the views, each with one defect (the
+                           in OpenSTA, OpenROAD and arcs of ``env_i[0]`` removed from the slow model, the
+                           KLayout                  output delay of ``cancel_valid`` removed from the
+                                                    functional SDC, the LEF 1 um wider, the pin file
+                                                    without its first line), each fail it
+                                                    (``run.sh --self-test``)
+========================== ======================== ==================================================
 
 The four-state simulation runs the whole RTL in Icarus Verilog with the kit's models of the clock
 multiplexer and clock gate cells, so every register and SRAM word starts unknown. All three
@@ -116,6 +148,51 @@ stretches a frame. From the first ``clk_f`` edge with ``rst_f_n`` low, ``rsp_val
 ``cancel_valid`` and ``scan_out`` are checked three times a cycle and ``rsp_data`` whenever
 ``rsp_valid`` is 1. None of them is ever unknown. ``cancel_i`` and ``cancel_q`` are known from
 cycle 7, two cycles after the upstream pins are first driven. The run takes about 2 s.
+
+Clock alignment
+---------------
+
+The clock and reset bench prints a table of alignment events. Edges of ``clk_f`` are numbered
+from 1 at the first rising edge of the run (0.5 ns). For a reset release the event edge is the
+first one that samples ``rst_f_n`` high. For a resync it is the edge that samples the sync pulse
+into ``sync_r``, and the phase is the frame phase of the cycle that this edge starts. Each row
+gives the first two rising edges of ``clk_h`` and ``clk_q`` after the event edge, as the
+specification predicts them (Vashka-SRC specification, Clocks and sync, and Resets) and as
+observed. The bench fails on any difference. This table is from ``make clock-sim`` at commit
+6cde667:
+
+============================ ====== ========== ========== ========== ==========
+Event                        clk_f  clk_h      clk_h      clk_q      clk_q
+                             edge   expected   observed   expected   observed
+============================ ====== ========== ========== ========== ==========
+reset release at power-up    6      8, 10      8, 10      8, 12      8, 12
+resync in phase 2            30     32, 34     32, 34     32, 36     32, 36
+resync in phase 3            63     65, 67     65, 67     65, 69     65, 69
+resync in phase 0            97     101, 103   101, 103   103, 107   103, 107
+resync in phase 1            132    136, 138   136, 138   138, 142   138, 142
+resync in phase 2            168    170, 172   170, 172   170, 174   170, 174
+resync in phase 0            258    262, 264   262, 264   264, 268   264, 268
+reset release in mid-run     302    304, 306   304, 306   304, 308   304, 308
+resync in phase 3            319    321, 323   321, 323   321, 325   321, 325
+============================ ====== ========== ========== ========== ==========
+
+``make clock-sim-netlist`` runs the same bench on the flow's routed netlist (``6_final.v``),
+which is flat. We simulate the whole netlist in Icarus Verilog with the kit's cell models, as in
+the scan shift check, and bind the bench to the cells of the clock and reset unit by instance
+name. The divided clocks are taken at the outputs of the ``clk_h`` and ``clk_q`` test
+multiplexers, and the synchronised resets, the frame phase, ``frame_lost`` and ``synced`` at the
+QN pins of their registers. The ports get ``clk_f``, the three resets and ``sync_in``, with
+``scan_en`` at 0 and ``test_mode`` at 0 until the final test-mode step. This is a functional
+simulation without SDF. The clock trees have no delay and every register output switches 20 ps
+after its clock, so the divided clocks follow ``clk_f`` by 20 ps and the bench accepts up to
+50 ps. A script traces each clock tree from the three multiplexers through buffers and
+inverters, and fails unless every clock pin (registers, latches, the clock gate and the macros)
+hangs on one of the trees without inversion. The bench then compares every pin with the root of
+its tree a quarter cycle after each ``clk_f`` edge. This shows the logic and the connection of
+every clock pin, not arrival times, which the clock report and sign-off's timing cover.
+
+Loop latency
+------------
 
 The loop latency check replays the workload case on nine copies of the block. Eight of them get
 one impulse of 4,000 on ``us_i`` late in the run, two in each frame phase, and the ninth is the
@@ -206,8 +283,7 @@ Weaknesses we know of
   banks' lead is a mean over the ``clk_f`` and ``clk_q`` registers that feed them, and the
   macros are judged by their lead alone, not as crossing pairs. Only the functional mode is
   reported.
-- ``rsp_data`` is compared only while ``rsp_valid`` is high, although the specification defines
-  it at all times.
+- ``rsp_data`` is compared while ``rsp_valid`` is low only in the reset cases.
 - TAPS = 3 is legal, but every run uses four taps.
 - The timing of words from the envelope sender around a resync is left to the sender
   (Vashka-SRC specification, Clocks and sync), and no run sends packet words across one.
