@@ -22,6 +22,7 @@ help:
 	@echo "  make floorplan-check  hold the placed design to the floorplan and scan targets"
 	@echo "  make scan-shift-sim   flush every scan chain of the routed netlist"
 	@echo "  make clock-sim-netlist  the clock and reset bench on the routed netlist"
+	@echo "  make mutant-proof     equivalence proofs of the mutants that survive the bench"
 	@echo "  make clock-report     insertion delay, skew and crossing alignment of the routed layout"
 	@echo "  make path-report      worst path of each group and the hold buffers of the routed layout"
 	@echo "  make clean-flow       remove the flow's build folder"
@@ -152,6 +153,11 @@ clock-sim:
 xprop-sim:
 	FLOW_HOME=$(FLOW_HOME) bash tests/xprop_sim/run.sh
 
+# Equivalence proofs of the two mutants that survive the bench
+.PHONY: mutant-proof
+mutant-proof:
+	bash tests/mutant_proof/run.sh
+
 .PHONY: loop-latency
 loop-latency:
 	FLOW_HOME=$(FLOW_HOME) bash tests/loop_latency/run.sh
@@ -232,7 +238,7 @@ signoff: views
 .PHONY: own-checks
 own-checks:
 	status=0; \
-	for check in clock-sim clock-sim-netlist xprop-sim loop-latency scan-shift-sim; do \
+	for check in clock-sim clock-sim-netlist xprop-sim loop-latency mutant-proof scan-shift-sim; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory vt-mix ODB=$(FLOW_RESULTS)/6_final.odb || { echo "own check vt-mix failed"; status=1; }; \

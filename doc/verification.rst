@@ -71,21 +71,50 @@ mutants caught, control logic       14 of 20  19 of 20
 Surviving mutants
 =================
 
-Two mutants of the current draw survive, and we found no test at the ports that can show them,
-for these reasons.
+Two mutants of the current draw survive the bench, and ``make mutant-proof`` proves that neither
+changes the ports.
 
-- The reset value of the hand-off copy of ``sweeping`` inverted. The copy is reset only with
-  ``rst_f_n``, and it loads ``sweeping`` (which is 1 then) at the end of the first phase 2 cycle
-  after the release. The ``clk_q`` domain, the only reader, leaves reset two ``clk_q`` edges
-  after the release, which is after that load, so the reset value is never read.
-- Decimator 1's output valid register loading in every cycle instead of at even phases. Decimator
-  2 samples it only at the end of odd-phase cycles, and in those cycles both versions hold the
-  value loaded at the end of the even cycle before. They differ only in a stretched frame, whose
-  effect leaves the decimator history within 14 cycles, well inside the five lost frames in which
-  no LMS write is issued.
+- Mutant 12, the reset value of the hand-off copy of ``sweeping`` inverted. The copy is reset
+  only with ``rst_f_n`` and loads ``sweeping`` at the end of the first phase 2 cycle after the
+  release. Its only reader is the ingress. The ingress is in reset from the fall of ``rst_f_n``
+  until two ``clk_q`` edges after the release, and it accepts a packet only after it has taken a 1
+  from the hand-off copy of ``synced``. That copy has the same reset and loads at the same edge,
+  so the inverted value is never read.
+- Mutant 98, decimator 1's output valid register loading in every cycle instead of at even
+  phases. Decimator 2 takes it only at odd phases, so the two differ only when a stretch repeats
+  phase 1 or 3. The difference can still reach the LMS write register in the first cycles after
+  ``frame_lost`` has fallen, so the lost frames alone do not hide it. The write is blocked by the
+  tap window instead, whose aligned copy for LMS is invalid from the first ``clk_q`` edge after
+  the stretch until more than ALIGN frames after the lost frames.
 
-Signoff's own proof did not settle either within its time limit on this design, so both count as
-survivors. Two earlier survivors, a wrong integer square root and a stuck test clock input, are
+Each proof is an SBY miter of the RTL against the mutant. The miter holds two copies of the
+changed unit and of its readers, and one copy of the clock and reset unit and of the units whose
+valid bits the proof needs. All other inputs of these units are free and shared by both copies,
+which covers anything the rest of the block can drive. The proof asserts that every signal
+leaving the copies is equal in every step. Clocks, resets and pins may change in any step, with
+``test_mode`` a constant 0 or 1 as the interface requires, and ``rst_f_n`` is asserted in the
+first step. Registers take the values held before their edge, which the hand-off rules make
+equal to a zero-delay simulation. The kit cells are modelled from their Liberty functions.
+
+============ ================================================ =============== ======
+Mutant       Units in the miter                               Engine          Time
+============ ================================================ =============== ======
+12 hand-off  clock and reset, hand-off and ingress twice      ``abc pdr``     89 s
+98 decimator clock and reset, hand-off, tap window, stage 2,  ``abc scorr;``  22 s
+             NCO mixer, subtractor, LMS unit twice            ``pdr``
+============ ================================================ =============== ======
+
+The hand-off proof starts both designs from the same arbitrary state. The decimator proof
+starts both LMS units from zeros, because ABC's register merging needs equal start values, and
+every other register from any state, so it does not cover an LMS unit that starts from other
+equal contents. z3 replays a counterexample. If ``test_mode`` may change while the clocks run,
+the hand-off proof fails: ``clk_q`` edges without ``clk_f`` edges let the ingress leave reset
+with an old copy of ``synced`` and read the inverted ``sweeping``. The interface defines
+``test_mode`` as static, so no test at the ports can show either mutant. ``--self-test`` runs
+the same proofs on two mutants that do change the ports (the hand-off copy loading a constant 1,
+and decimator 1's valid loading at odd phases), and both end in a counterexample.
+
+Two earlier survivors, a wrong integer square root and a stuck test clock input, are
 caught by the ``bins`` and ``test_clock`` runs.
 
 The project's own checks
@@ -130,6 +159,11 @@ Target                     Check                    How it was seen to fail
                                                     corner, the clk_q window; a copy with one clk_h
                                                     clock pin disconnected gives "no clock reaches"
                                                     and exit status 1
+``make mutant-proof``      equivalence proofs of    a hand-off ``sweeping`` copy that loads a constant 1
+                           the two surviving        and decimator 1's valid loading at odd phases each
+                           mutants                  end in a counterexample (``--self-test``); the plain
+                                                    run with the first of them and a 5 s time limit
+                                                    each exit with status 1
 ``make views-check``       hand-off views read back four copies of the views, each with one defect (the
                            in OpenSTA, OpenROAD and arcs of ``env_i[0]`` removed from the slow model, the
                            KLayout                  output delay of ``cancel_valid`` removed from the

@@ -1,0 +1,36 @@
+// Formal models of the kit cells in the RTL, written from their Liberty functions
+
+module INVx2_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+  assign Y = !A;
+endmodule
+
+module AO22x2_ASAP7_75t_SL (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+  assign Y = (A1 && A2) || (B1 && B2);
+endmodule
+
+// The Liberty statetable holds IQ while CLK is high and takes ENA | SE while it is low.
+module ICGx1_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+endmodule
