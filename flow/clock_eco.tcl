@@ -45,20 +45,20 @@ proc read_table { path corner } {
 read_table $::env(ECO_TABLE_FAST) fast
 read_table $::env(ECO_TABLE_SLOW) slow
 
-# Crossing window of each clk_q leaf buffer
-# Offset is the clk_q register's arrival minus the clk_f register's. A leaf whose earliest
-# offset at the fast corner is under the window gets delay on its output, within what its
-# latest offset at the slow corner allows.
+# Crossing window of each divided-clock leaf buffer
+# Offset is the divided-clock register's arrival minus the clk_f register's. A leaf whose
+# earliest offset at the fast corner is under the window gets delay on its output, within what
+# its latest offset at the slow corner allows.
 set window_low 5.0
 set window_high 62.0
 foreach pair $pairs {
   lassign $pair launch capture
   set clocks [list $clock_of($launch) $clock_of($capture)]
-  if { "clk_f" ni $clocks || "clk_q" ni $clocks } {
+  if { "clk_f" ni $clocks || [lsort -unique $clocks] == "clk_f" || "clk_h" in $clocks && "clk_q" in $clocks } {
     continue
   }
-  set divided [expr { $clock_of($launch) == "clk_q" ? $launch : $capture }]
-  set fast [expr { $clock_of($launch) == "clk_q" ? $capture : $launch }]
+  set divided [expr { $clock_of($launch) != "clk_f" ? $launch : $capture }]
+  set fast [expr { $clock_of($launch) != "clk_f" ? $capture : $launch }]
   set leaf $driver_of($divided)
   set offset_fast [expr { $arrival(fast,$divided) - $arrival(fast,$fast) }]
   set offset_slow [expr { $arrival(slow,$divided) - $arrival(slow,$fast) }]
@@ -128,7 +128,7 @@ foreach leaf [lsort [array names fast_min]] {
   if { $step != $present } {
     lappend plan [list $leaf $present $step]
   }
-  utl::info FLW 990 [format "clk_q leaf %s: fast %.1f ps, slow %.1f ps, step %s -> %s, margin %.1f ps" \
+  utl::info FLW 990 [format "leaf %s: fast %.1f ps, slow %.1f ps, step %s -> %s, margin %.1f ps" \
     $leaf $fast_min($leaf) $slow_max($leaf) $present $step $margin]
 }
 
