@@ -64,9 +64,13 @@ foreach pair $pairs {
   set offset_slow [expr { $arrival(slow,$divided) - $arrival(slow,$fast) }]
   if { ![info exists fast_min($leaf)] } {
     set fast_min($leaf) $offset_fast
+    set fast_max($leaf) $offset_fast
+    set slow_min($leaf) $offset_slow
     set slow_max($leaf) $offset_slow
   }
   set fast_min($leaf) [expr { min($fast_min($leaf), $offset_fast) }]
+  set fast_max($leaf) [expr { max($fast_max($leaf), $offset_fast) }]
+  set slow_min($leaf) [expr { min($slow_min($leaf), $offset_slow) }]
   set slow_max($leaf) [expr { max($slow_max($leaf), $offset_slow) }]
 }
 
@@ -112,12 +116,14 @@ proc leaf_step { leaf } {
 set plan {}
 foreach leaf [lsort [array names fast_min]] {
   set present [leaf_step $leaf]
-  set base_fast [expr { $fast_min($leaf) - [step_delay $present fast] }]
-  set base_slow [expr { $slow_max($leaf) - [step_delay $present slow] }]
+  set present_fast [step_delay $present fast]
+  set present_slow [step_delay $present slow]
   set best {}
   foreach {name slow fast} $steps {
-    set low [expr { $base_fast + $fast - $window_low }]
-    set high [expr { $window_high - ($base_slow + $slow) }]
+    set low [expr { min($fast_min($leaf) - $present_fast + $fast,
+                        $slow_min($leaf) - $present_slow + $slow) - $window_low }]
+    set high [expr { $window_high - max($slow_max($leaf) - $present_slow + $slow,
+                                        $fast_max($leaf) - $present_fast + $fast) }]
     set margin [expr { min($low, $high) }]
     # Smallest step that meets the window, else the one with the largest margin
     if { $best == {} || ($margin >= 0 && [lindex $best 1] < 0) || ($margin < 0 && $margin > [lindex $best 1]) } {
