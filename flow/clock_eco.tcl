@@ -351,11 +351,14 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $message != "DRT-1231" || $pins == {} || $attempt >= 4 } {
     error "detailed routing of round $round failed: $message"
   }
+  # The router prints the database's names, brackets escaped, as findITerm takes them
   foreach {match pin} $pins {
-    set pin [string map {\\ {}} $pin]
     set iterm [$block findITerm $pin]
-    if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
-      utl::info FLW 996 "Routing again the net of $pin, which had no access point"
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      error "detailed routing of round $round failed on $pin, which is not in the database"
+    }
+    if { [[$iterm getNet] getWire] != "NULL" } {
+      utl::info FLW 996 "Routing again [[$iterm getNet] getName], whose pin $pin had no access point"
       odb::dbWire_destroy [[$iterm getNet] getWire]
     }
   }
