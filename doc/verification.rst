@@ -136,7 +136,9 @@ Target                     Check                    How it was seen to fail
                            their generator
 ``make floorplan-check``   floorplan and scan       a settings file that puts ``us_valid`` on the west
                            targets                  edge gives "port us_valid is not on the west edge"
-                                                    and exit status 1
+                                                    and exit status 1, and a limits file whose die area
+                                                    goal ends at 30,000 um2 gives "die area 30051.7
+                                                    um2 is outside the frozen outline's" range
 ``make xprop-sim``         four-state simulation of two changed copies of the ingress fail it. Without
                            the whole block          the reset of the response register, ``rsp_valid``
                                                     is unknown from cycle 16, and with ``cfg_valid``
@@ -251,6 +253,10 @@ K phase     D2 gain   bank 0 bank 1 bank 2 bank 3 last
 
 The specification's limit is 40 cycles, so the largest latency measured, 26 cycles, leaves 14
 cycles of margin.
+
+From RTL freeze on, the die area goal in the limits fixes the outline, and the floorplan check
+holds the die to it. The starting utilization is then only reported, because the outline no
+longer follows synthesis. With the STEP fix after the freeze, synthesis gives 53.2% (R8: 52.7%).
 
 ``make vt-mix`` counts the standard cells of a database by Vt flavour (``_SL``, ``_L``, ``_R``,
 ``_SRAM``), leaving out taps, fill and decap, and fails when SLVT cells are more than the

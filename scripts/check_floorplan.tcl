@@ -73,7 +73,28 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
 set utilization [expr { 100 * ($cell_area + $macro_area) / $core_area }]
 set target [dict get $settings CORE_UTILIZATION_TARGET]
 puts [format "utilization %.1f%% at synthesis (target %s%%)" $utilization $target]
-if { abs($utilization - $target) > 1.0 } {
+
+# From RTL freeze on, the die area goal in the limits fixes the outline, which then no longer
+# follows synthesis. The die is held to that goal, and the starting utilization is only reported.
+set frozen_area {}
+set limits_file [file join [file dirname [info script]] .. signoff vashka_src.limits.toml]
+if { [file readable $limits_file] } {
+  set handle [open $limits_file]
+  set limits_text [read $handle]
+  close $handle
+  regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $limits_text -> area_min area_max
+  if { [info exists area_min] } {
+    set frozen_area [list $area_min $area_max]
+  }
+}
+if { $frozen_area != {} } {
+  set die_area [expr { $die_width * $die_height }]
+  lassign $frozen_area area_min area_max
+  puts [format "outline frozen: die area %.1f um2, goal %s to %s um2" $die_area $area_min $area_max]
+  if { $die_area < $area_min || $die_area > $area_max } {
+    miss [format "die area %.1f um2 is outside the frozen outline's %s to %s um2" $die_area $area_min $area_max]
+  }
+} elseif { abs($utilization - $target) > 1.0 } {
   miss [format "starting utilization %.1f%% is not within a point of %s%%" $utilization $target]
 }
 
