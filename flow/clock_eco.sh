@@ -38,6 +38,12 @@ measure() {
 odb="$RESULTS_DIR/5_route.odb"
 for round in $(seq 1 "$rounds"); do
   measure "$odb" "before_$round"
+  # A later round runs only if the layout still misses a target of the clock report
+  if [ "$round" -gt 1 ] && grep -q '^result PASS' "$work/before_${round}_slow.rpt" \
+    && grep -q '^result PASS' "$work/before_${round}_fast.rpt"; then
+    echo "clock ECO: both corners pass before round $round, which is skipped"
+    break
+  fi
   ECO_ODB_IN="$odb" ECO_SPEF_IN="$work/before_$round.spef" ECO_ROUND=$round \
     ECO_TABLE_SLOW="$work/before_${round}_slow.sinks" ECO_TABLE_FAST="$work/before_${round}_fast.sinks" \
     ECO_ODB_OUT="$work/round_$round.odb" ECO_LOG="$LOG_DIR/5_4_clock_eco_round_$round.log" \

@@ -319,6 +319,9 @@ foreach inst $locked {
 check_placement -verbose
 utl::info FLW 994 "Round $round: [llength $movable] cells new or resized"
 
+# Supply pins of the new cells, which the router would otherwise see as obstructions of no net
+global_connect
+
 # Routing of the changed nets
 # A net whose pins changed or moved loses its wires and is routed again.
 foreach inst $movable {
@@ -348,7 +351,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   set log [open $::env(ECO_LOG)]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
   close $log
-  if { $message != "DRT-1231" || $pins == {} || $attempt >= 4 } {
+  if { $message != "DRT-1231" || $pins == {} || $attempt >= 6 } {
     error "detailed routing of round $round failed: $message"
   }
   # The router prints the database's names, brackets escaped, as findITerm takes them
