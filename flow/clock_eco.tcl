@@ -322,6 +322,12 @@ utl::info FLW 994 "Round $round: [llength $movable] cells new or resized"
 # Supply pins of the new cells, which the router would otherwise see as obstructions of no net
 global_connect
 
+# Pin access of every instance again. The router otherwise finds access points only for the
+# cells that this round changed, and in the first ECO run it stopped on SE pins of flops beside
+# new cells (DRT-1231). Each restart began from the last one's unfinished wiring, and routing
+# then ended with 519 violations that 64 iterations did not clear.
+pin_access
+
 # Routing of the changed nets
 # A net whose pins changed or moved loses its wires and is routed again.
 foreach inst $movable {
