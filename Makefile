@@ -14,6 +14,7 @@ help:
 	@echo "  make cts              clock trees and the repair after them"
 	@echo "  make route            global and detailed routing, antenna repair, filler cells"
 	@echo "  make eco              clock ECO on the routed database, with hold repair"
+	@echo "  make hold             last hold repair on the clock ECO's database"
 	@echo "  make final            final report and GDS"
 	@echo "  make views            hand-off views of the final layout into build/views"
 	@echo "  make views-check      read the hand-off views back in OpenSTA, OpenROAD and KLayout"
@@ -67,10 +68,11 @@ STAGE = $(PYTHON) flow/stage.py \
 	--settings cts=flow/cts.mk \
 	--settings route=flow/route.mk \
 	--settings eco=flow/eco.mk \
+	--settings hold=flow/hold.mk \
 	--settings final=flow/final.mk \
 	--tools "$(TOOL_VERSIONS)"
 
-.PHONY: synth floorplan place-gp place cts route eco final
+.PHONY: synth floorplan place-gp place cts route eco hold final
 synth:
 	$(STAGE) --result $(FLOW_RESULTS)/1_synth.odb synth \
 		do-yosys-canonicalize do-yosys do-1_synth
@@ -97,10 +99,14 @@ route: cts
 
 # The clock ECO's settings and step come from a makefile of their own, read after the flow's
 eco: route
-	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/eco.mk' --result $(FLOW_RESULTS)/6_1_fill.odb eco \
+	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/eco.mk' --result $(FLOW_RESULTS)/5_4_clock_eco.odb eco \
 		do-5_4_clock_eco
 
-final: eco
+hold: eco
+	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/hold.mk' --result $(FLOW_RESULTS)/6_1_fill.odb hold \
+		do-5_5_hold_eco
+
+final: hold
 	$(STAGE) --result $(FLOW_RESULTS)/6_final.gds final \
 		do-6_final.sdc do-6_report do-gds
 

@@ -21,6 +21,7 @@ STAGES = [
     ("cts", {"cts"}),
     ("route", {"grt", "route"}),
     ("eco", set()),
+    ("hold", set()),
     ("final", {"final"}),
 ]
 STAGE_NAMES = [name for name, _ in STAGES]
