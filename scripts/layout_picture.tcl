@@ -1,5 +1,5 @@
 # Writes a small picture of a layout for the README and the run records
-# ODB=<database> PNG=<picture> openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+# QT_QPA_PLATFORM=offscreen ODB=<database> PNG=<picture> openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 read_db $::env(ODB)
 set ::picture $::env(PNG)
 gui::show {
