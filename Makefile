@@ -228,14 +228,14 @@ early: place-gp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -v \
 		--out $(SIGNOFF_OUT)/early
 
-# Every check on the final layout, from whatever the flow has to build first. SIGNOFF_ARGS can
-# add --record (a run whose figures go into runs/signoff.csv) or --release.
-SIGNOFF_ARGS ?=
+# Every check on the final layout, from whatever the flow has to build first. A record or
+# release run of sign-off is started on its own: a variable on make's command line reaches the
+# flow's stage keys and would start the flow again.
 
 .PHONY: signoff
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -13,7 +13,8 @@ The outline follows from the synthesized area at the starting utilization of 52%
 synthesis the cells took 8,262 um2 and the twenty macros 6,554 um2, 14,816 um2 in all, so the
 core needs 28,492 um2. As a 2:1 rectangle that is 240.84 x 118.26 um, and with a 2.16 um margin
 the die is 245.16 x 122.58 um (30,052 um2). Run R3's own synthesis came out 2% larger, which puts
-the starting utilization at 52.9%. The outline is fixed with the RTL freeze of run R8.
+the starting utilization at 52.9%. The outline is fixed with the RTL freeze of run R8, and the
+STEP reset fix after the freeze raised the synthesized area to a starting utilization of 53.2%.
 
 Fields
 ======
@@ -68,7 +69,7 @@ fields reach about 5 W/mm2 (19.2 mW of register files and 14 mW of banks), so th
 set from that density. Summing the drop of each layer between its feed points gives about 5 mV,
 0.8% of 0.63 V, against the 2% limit per rail. The M4 supply pins of every macro join the M5
 straps above them. M8 and M9 get their RC before the flow's own drop analysis, since the platform
-gives them none. Sign-off's static drop on run R8 is 1.23% (8.6 mV).
+gives them none. Sign-off's static drop on run R9 is 1.23% (8.6 mV).
 
 Cell count
 ==========
@@ -84,6 +85,9 @@ after tree, repair and routing  78,859    run R4, 7,212 hold buffers, no filler
 synthesis, states kept          69,131    run R6 on, with ``-nofsm``
 placement, chains stitched      69,721    run R8
 after tree, repair and routing  81,234    run R8, with shift hold and macro branches
+synthesis, STEP reset fix       70,922    run R9
+placement, chains stitched      71,516    run R9
+after the clock ECO             83,367    run R9, with the ECO's leaf steps and hold buffers
 =============================== ========= ===========================================
 
 The plan expected about 50,000 placed cells. One tap changes the logic by about a thousand cells

@@ -12,9 +12,8 @@ entering on the south edge. What is seen at every port and in which cycle is in 
 description (Vashka-SRC interface). These notes cover what the chip team receives with the block
 and what it must provide to place, clock, reset, power and test it.
 
-Unless a figure names another run, the figures on this page come from run R8, the current
-database. The views are built again from the final run (R9 or later), and each figure marked as
-R8 below is then replaced by that run's.
+Unless a figure names another run, the figures on this page come from run R9, the database of
+release 1.0, and the committed views are built from it.
 
 Hand-off views
 ==============
@@ -56,7 +55,7 @@ Timing models
 
 The timing models hold the functional mode, one corner each, and each corner is written in an
 analysis of its own. With both corners loaded, ``write_timing_model`` gives the fast model the
-slow clock-to-output delays (505 ps instead of 309 ps on ``cancel_valid`` in R8). They are made from the routed netlist and its parasitics with the functional constraints
+slow clock-to-output delays (505 ps instead of 309 ps on ``cancel_valid``, seen on run R8). They are made from the routed netlist and its parasitics with the functional constraints
 less ``set_driving_cell``, because ``write_timing_model`` would otherwise count the driver of the
 ``clk_f`` port into every arc. Inputs are taken with an ideal edge, and the models carry no
 on-chip variation derate and no clock uncertainty, which the chip applies itself.
@@ -71,8 +70,7 @@ script requires them to agree. The arcs of a port on ``clk_q`` count from the ``
 which ``clk_q`` rises (see `Divided clocks and the sync pulse`_).
 
 The ``clk_f`` pin carries the tool's min and max clock tree path arcs, which span every ``clk_f``
-sink including the divider registers near the pin (24.3 to 287.7 ps for the rising edge at SS,
-R8). The insertion delay of ``clk_h`` and ``clk_q``, which are made inside, cannot be given as an
+sink including the divider registers near the pin. The insertion delay of ``clk_h`` and ``clk_q``, which are made inside, cannot be given as an
 arc, so each model states all three clocks in its header comment. The clock-to-output arcs include the insertion
 delay. OpenSTA takes the clock tree path back out of them while the clock is ideal, so the block
 must be timed with a propagated ``clk_f``.
@@ -146,23 +144,21 @@ its tree. The divide-by-2 and divide-by-4 registers on ``clk_f`` feed their own 
 multiplexers, whose outputs are the roots of the ``clk_h`` and ``clk_q`` trees, so in functional
 operation the chip provides ``clk_f`` only. In the shift mode all three multiplexers select ``scan_clk``.
 
-.. Figures of run R8. Replace them with the final run's when its views are committed.
-
 Insertion delay from an ideal rising edge at the ``clk_f`` pin to the clock pins of each clock's
-registers, with routed parasitics and without derates (R8, from the timing model headers and the
+registers, with routed parasitics and without derates (R9, from the timing model headers and the
 pin table):
 
 ====== ===================== =====================
 Clock  SS, min to max (ps)   FF, min to max (ps)
 ====== ===================== =====================
-clk_f  258.5 to 287.7        164.2 to 192.6
-clk_h  314.9 to 322.5        191.7 to 198.0
-clk_q  280.1 to 306.0        174.2 to 201.1
+clk_f  272.3 to 305.4        170.7 to 202.6
+clk_h  319.2 to 342.8        194.9 to 212.9
+clk_q  281.8 to 332.3        179.0 to 224.5
 ====== ===================== =====================
 
-With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 235.7 to 302.1 ps
+With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 249.2 to 320.7 ps
 at SS. The project's clock report, whose constraints drive the pin with a ``BUFx4_ASAP7_75t_L``,
-gives 305.1 ps for the latest ``clk_f`` register at SS in R8. The divided clocks arrive later than
+gives a few picoseconds more for the latest register. The divided clocks arrive later than
 ``clk_f`` because their path includes the divider register and the test multiplexer. The block
 holds them to within 0 to 70 ps after ``clk_f`` at crossing registers itself, with the miss listed
 under `Open items`_.
@@ -170,8 +166,8 @@ under `Open items`_.
 The neighbouring blocks balance their own ``clk_f`` trees to 350 ps, and they trade unretimed
 1 GHz paths with this block. The clock owner must therefore bring ``clk_f`` to this block's pin
 later than to the neighbours' pins, by 350 ps less the block's insertion delay. Balanced on the
-latest ``clk_f`` register at SS, that is 350 - 287.7 = 62.3 ps (R8, nominal), or 47.9 ps against
-the derated 302.1 ps. At FF the delay to add is the neighbours' FF insertion less 192.6 ps. The
+latest ``clk_f`` register at SS, that is 350 - 305.4 = 44.6 ps (R9, nominal), or 29.3 ps against
+the derated 320.7 ps. At FF the delay to add is the neighbours' FF insertion less 202.6 ps. The
 variation of the added delay is the clock owner's.
 
 Divided clocks and the sync pulse
@@ -251,19 +247,17 @@ south  ``us_i[13:0]``, ``us_q[13:0]``, ``us_valid``                     x = 196.
 east   ``cancel_i[13:0]``, ``cancel_q[13:0]``, ``cancel_valid``         y = 6.1 to 59.4 um
 ====== ================================================================ ==============================
 
-The coordinates of every pin are in ``vashka_src.pins`` (R8 layout).
+The coordinates of every pin are in ``vashka_src.pins`` (R9 layout).
 
 Power
 =====
 
-.. Figures of run R8. Replace them with the final run's when its views are committed.
-
-The block draws 92.04 mW on the workload at sign-off, of which 68.1 mW are the macros' stated
-figures (sign-off R8). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
-bank and 1.2 mW per delay-line macro. The static drop inside
-the block is 1.23% of the supply (8.6 mV, sign-off R8). The limit of 2% per rail is shared with
-the levels above, because the drop in the chip grid up to the block's M9 pins adds to the drop
-inside it, so the chip grid may drop at most 0.77% on each rail (R8).
+The block draws 92.31 mW on the workload at sign-off, of which 68.1 mW are the macros' stated
+figures (sign-off R9). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
+bank and 1.2 mW per delay-line macro. The static drop inside the block is 1.23% of the supply
+(8.6 mV, sign-off R9). The limit of 2% per rail is shared with the levels above, because the
+drop in the chip grid up to the block's M9 pins adds to the drop inside it, so the chip grid may
+drop at most 0.77% on each rail.
 
 The kit has typical-only Liberty and no layout for the two SRAM macros. The block's timing models
 use the typical macro data at both corners with a 10% derate in sign-off, so timing through the
@@ -274,7 +268,7 @@ Scan
 ====
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops and three of 724
-(R8), all on the north edge. For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
+(R9), all on the north edge. For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
 held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
 chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
 another. The reset synchronisers, the divider and the sync capture registers are not on the
@@ -285,14 +279,14 @@ the functional and shift modes are constrained, and the shift-mode budgets are 3
 Open items
 ==========
 
-.. Items of run R8. Replace them with those of the final run when its views are committed.
+Release 1.0 is not signed off. Sign-off's command passes on R9, and the project's clock report
+fails on three figures, which stand in the project's list of pending misses after three
+attempts (run record R9):
 
-The block signs off (R8), and these items remain open in the project's list of pending misses:
+- ``clk_q``'s skew with the register files is 80.9 ps at SS, against 80 ps.
+- Four register-file read clocks (``g_ram[12]`` to ``g_ram[15]``) lead their registers by 26.2 to
+  29.1 ps, against 30 to 50 ps.
+- At FF, five crossing pairs have ``clk_q`` 0.3 ps before ``clk_f``, against 0 to 70 ps after.
+  Hold at every crossing pair is met in sign-off.
 
-- Most macro clock pins lead their registers by 12.8 to 29.9 ps instead of 30 to 50 ps (25 of 36,
-  clock report, SS, R8). Skew including the macros is within 80 ps.
-- ``clk_q`` reaches some crossing registers up to 5.3 ps (SS) and 15.3 ps (FF) before ``clk_f``
-  instead of 0 to 70 ps after (clock report, R8). Hold at these registers is met in sign-off.
-- 2 of 50 drawn mutants survive the testbench, and no port-level test can show them.
-- The routed layout has 81,234 cells (R8) against the plan's about 50,000.
-
+Timing through the SRAM macros rests on their typical-only views, as above.

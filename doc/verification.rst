@@ -55,15 +55,15 @@ bins         13,760  a bin-dependent echo over every bin, with samples on bin ed
 test_clock   48      a register read through the test clock multiplexers on scan_clk
 ============ ======= ========================================================================
 
-Figures of the sign-off bench run (``make bench``):
+Figures of the sign-off bench run (``make bench``, and the same in the record run of R9):
 
 =================================== ========= ==========
 Figure                              Target    Measured
 =================================== ========= ==========
 cancelled samples per clk_f cycle   1.0       1.000
 cancellation, adapt run             10 dB     18.15 dB
-line coverage                       90%       99.3%
-branch coverage                     90%       99.3%
+line coverage                       90%       99.7%
+branch coverage                     90%       99.6%
 mutants caught, all modules         26 of 30  29 of 30
 mutants caught, control logic       14 of 20  19 of 20
 =================================== ========= ==========
@@ -302,17 +302,27 @@ fail.
 Results on the routed layout
 ============================
 
-In run R8 sign-off's gate-level simulation passed on the synthesized and the routed netlist, and
-so did equivalence, the comparison with the RTL and crossings. The scan shift simulation passes
-on all eight chains. The clock report fails on two targets, both listed in ``signoff/pending``:
-25 of 36 macro clock pins lead their registers by less than 30 ps (12.8 ps at the least), and
-``clk_q`` reaches some crossing registers up to 5.3 ps (slow corner) and 15.3 ps (fast corner)
-before ``clk_f``. Until R5 the comparison with the RTL failed on 214 registers of the packet
-parser, because synthesis had recoded its state register as one-hot (run record R5).
+In run R9 sign-off's gate-level simulation passed on the synthesized and the routed netlist,
+and so did equivalence, the comparison with the RTL and crossings. The scan shift simulation
+passes on all eight chains, the clock bench on the routed netlist gives the same alignment table
+as on the RTL, and the views read back clean. The clock report fails on three figures, all
+listed in ``signoff/pending``: ``clk_q``'s skew with the register files is 80.9 ps at SS, four
+register-file read clocks lead their registers by 26.2 to 29.1 ps, and at FF five crossing pairs
+have ``clk_q`` 0.3 ps before ``clk_f`` (run record R9, clock report of R9).
 
 Weaknesses we know of
 =====================
 
+- The flow's stage keys count every variable that make hands to the flow, so a variable given
+  on make's command line (``SIGNOFF_ARGS``, another ``NUM_CORES``) makes the flow start again from
+  synthesis. ``make signoff`` is therefore run without extra variables, and a record or release
+  run of sign-off is started on its own (run record R9).
+- The clock ECO aims the macro lead with arrivals measured before its routing, which reroutes the
+  whole design, so the lead and the crossing window move by a few picoseconds afterwards. It
+  does not hold the skew within ``clk_q`` while it adds delay.
+- The decimator mutant proof starts both LMS units from zeros, not from any equal state.
+- The views check opens the LMS clock gate by case analysis in the shift mode, because OpenSTA
+  would otherwise leave the registers behind it untimed.
 - In test mode the RTL bench shows only that ``scan_clk`` reaches the ``clk_f`` and ``clk_q``
   trees. The scan shift check shows it for all three trees, but only on the routed netlist.
 - The scan shift check covers shift only. Capture (``scan_en`` at 0 in test mode) is not

@@ -2,13 +2,13 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off run (R8) are
+One row per run that decided something. The figures of the last whole sign-off run (R9) are
 kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
-are routed. R4 and R7 give the flow's own final report, R5, R6 and R8 sign-off's figures; the DRC
-column is the router's count. Each run's record is in this folder.
+are routed. R4 and R7 give the flow's own final report, R5, R6, R8 and R9 sign-off's figures;
+the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 Run   Change                     Stage reached     Synth cells  Placed cells  Cell area   WNS clk_f  TNS clk_f  Hold          Overflow      DRC
@@ -29,6 +29,8 @@ R7    a clock branch for each    GDS               69,131       69,721        no
       macro pair                                                80,987 final
 R8    branches aimed at their    GDS, sign-off     69,131       69,721        9,896       +17.4      0.0        +14.7 (FF)    0             0
       routed lead                                               81,234 final
+R9    STEP reset fix, clock ECO  GDS, sign-off,    70,922       71,516        10,090      +18.3      0.0        +5.7 (FF)     0             0
+      and last hold repair       release 1.0                    83,367 final
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
