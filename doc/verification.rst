@@ -314,9 +314,10 @@ Weaknesses we know of
 =====================
 
 - The flow's stage keys count every variable that make hands to the flow, so a variable given
-  on make's command line (``SIGNOFF_ARGS``, another ``NUM_CORES``) makes the flow start again from
-  synthesis. ``make signoff`` is therefore run without extra variables, and a record or release
-  run of sign-off is started on its own (run record R9).
+  on make's command line (another ``NUM_CORES``, for example) makes the flow start again from
+  synthesis, and a build folder copied elsewhere did not reuse its stages. ``make signoff`` is
+  therefore run without extra variables, and a record or release run of sign-off is started on
+  its own (run record R9).
 - The clock ECO aims the macro lead with arrivals measured before its routing, which reroutes the
   whole design, so the lead and the crossing window move by a few picoseconds afterwards. It
   does not hold the skew within ``clk_q`` while it adds delay.

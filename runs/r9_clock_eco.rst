@@ -207,3 +207,14 @@ shift simulation (five chains of 725 flops, three of 724), the Vt mix (5.4% SLVT
 read-back of the views. The clock report on the final database gives the three misses now in
 ``signoff/pending`` (record: clock report of R9). The last hold repair's routing moved the
 ``clk_q`` skew from 80.7 to 80.9 ps and the earliest fast-corner crossing from +1.3 to -0.3 ps.
+
+Release 1.0
+-----------
+
+With the record committed, ``signoff run signoff/vashka_src.toml --release`` on the same
+database, with the locked limits in reach, ended in SIGNOFF PASS: 30 checks passed, among them
+lock (2 of 2), rebuilt (6 of 6) and record (19 of 19), and frozen, antenna, levels and faults
+had nothing to judge. The release bars count only sign-off's own checks, so the three clock
+misses of the project's clock report, which stand in ``signoff/pending`` under keys of the
+project, do not show in that verdict. Release 1.0 is therefore not signed off as this project
+defines it, and the README says so.
