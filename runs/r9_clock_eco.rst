@@ -214,7 +214,7 @@ Release 1.0
 With the record committed, ``signoff run signoff/vashka_src.toml --release`` on the same
 database, with the locked limits in reach, ended in SIGNOFF PASS: 30 checks passed, among them
 lock (2 of 2), rebuilt (6 of 6) and record (19 of 19), and frozen, antenna, levels and faults
-had nothing to judge. The release bars count only sign-off's own checks, so the three clock
-misses of the project's clock report, which stand in ``signoff/pending`` under keys of the
-project, do not show in that verdict. Release 1.0 is therefore not signed off as this project
+had nothing to judge. The project's own clock report is not one of sign-off's checks, so its
+three misses, which stand in ``signoff/pending`` under keys of the project, do not show in that
+verdict. Release 1.0 is therefore not signed off as this project
 defines it, and the README says so.
