@@ -18,6 +18,7 @@ help:
 	@echo "  make final            final report and GDS"
 	@echo "  make views            hand-off views of the final layout into build/views"
 	@echo "  make views-check      read the hand-off views back in OpenSTA, OpenROAD and KLayout"
+	@echo "  make views-repeat     write the SDC views twice from the final database and compare them"
 	@echo "  make signoff          the whole flow and the views, then every sign-off check"
 	@echo "  make floorplan-size   size the die and fields from the synthesized area"
 	@echo "  make floorplan-check  hold the placed design to the floorplan and scan targets"
@@ -216,6 +217,14 @@ views: final
 views-check:
 	VIEWS_OUT=$(VIEWS_OUT) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash tests/views_check/run.sh
 
+# The SDC views of two separate sessions on one database must be byte-identical
+.PHONY: views-repeat
+views-repeat: ODB = $(FLOW_RESULTS)/6_final.odb
+views-repeat: SPEF = $(FLOW_RESULTS)/6_final.spef
+views-repeat:
+	ODB=$(ODB) SPEF=$(SPEF) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
+		bash tests/views_repeat/run.sh
+
 # Testbench on the RTL, with coverage and mutants
 .PHONY: bench
 bench:
@@ -240,7 +249,8 @@ signoff: views
 	exit $$status
 
 # The project's own checks, beside sign-off's: clock alignment, unknown control outputs, the
-# weight loop latency, the scan chains, the Vt mix and the clock trees of the final layout
+# weight loop latency, the scan chains, the Vt mix, the clock trees of the final layout and the
+# read-back and repeat of the views
 .PHONY: own-checks
 own-checks:
 	status=0; \
@@ -250,6 +260,7 @@ own-checks:
 	$(MAKE) --no-print-directory vt-mix ODB=$(FLOW_RESULTS)/6_final.odb || { echo "own check vt-mix failed"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report || { echo "own check clock-report failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-check || { echo "own check views-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory views-repeat || { echo "own check views-repeat failed"; status=1; }; \
 	exit $$status
 
 # The test command of continuous integration

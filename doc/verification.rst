@@ -172,6 +172,12 @@ Target                     Check                    How it was seen to fail
                                                     functional SDC, the LEF 1 um wider, the pin file
                                                     without its first line), each fail it
                                                     (``run.sh --self-test``)
+``make views-repeat``      SDC views written in two a copy of the functional SDC with two lib cell
+                           separate sessions on one derates swapped and a folder without that view
+                           database are             each fail the comparison, and the same SDC with
+                           byte-identical           its derates in reverse order assembles to an
+                                                    unchanged view (``run.sh --self-test``). On run
+                                                    R9's database both rounds give identical views
 ========================== ======================== ==================================================
 
 The four-state simulation runs the whole RTL in Icarus Verilog with the kit's models of the clock

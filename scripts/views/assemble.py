@@ -360,8 +360,55 @@ def pin_table(work, out, insertion):
 
 # Constraints
 
+# write_sdc puts these out in the order of hash maps keyed by pointer (lib cell derates, pin
+# latencies, net loads and others), which changes from one session to the next. Each line sets a
+# value of its own, and a contiguous run of one command is sorted to keep rebuilt views
+# byte-identical.
+HASH_ORDERED = {"set_timing_derate", "set_clock_uncertainty", "set_clock_latency", "set_propagated_clock",
+                "set_clock_groups", "set_load", "set_min_pulse_width", "set_max_time_borrow",
+                "set_min_capacitance", "set_max_capacitance", "set_voltage"}
+NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
+
+
+def sdc_commands(text):
+    """The lines of an SDC file, with each continued command joined into one entry."""
+    commands = []
+    continued = False
+    for line in text.splitlines(keepends=True):
+        if continued:
+            commands[-1] += line
+        else:
+            commands.append(line)
+        continued = line.rstrip("\n").endswith("\\")
+    return commands
+
+
+def sort_hash_ordered(text, mode):
+    commands = sdc_commands(text)
+    ordered = []
+    start = 0
+    while start < len(commands):
+        name = commands[start].split(maxsplit=1)[0] if commands[start].strip() else ""
+        end = start + 1
+        if name in HASH_ORDERED:
+            while end < len(commands) and commands[end].split(maxsplit=1)[:1] == [name]:
+                end += 1
+        run = sorted(commands[start:end])
+
+        # Two lines that set one value differently would make the order count.
+        settings = {}
+        for command in run:
+            setting = " ".join("#" if NUMBER.fullmatch(word) else word for word in command.split())
+            if settings.setdefault(setting, command) != command:
+                raise ViewError(f"{mode}: {name} sets one value twice: {command.strip()}")
+
+        ordered += run
+        start = end
+    return "".join(ordered)
+
+
 def constraints(work, out, mode):
-    text = (work / f"{mode}_written.sdc").read_text()
+    text = sort_hash_ordered((work / f"{mode}_written.sdc").read_text(), mode)
     if re.search(r"^\s*source\b", text, re.M):
         raise ViewError(f"{mode}: the written constraints source a file")
     description = {"func": "functional mode", "shift": "scan shift mode"}[mode]
@@ -387,9 +434,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--sdc-copy", required=True, help="name of the run-time SDC for the models")
+    parser.add_argument("--sdc-copy", help="name of the run-time SDC for the models")
+    parser.add_argument("--constraints-only", action="store_true", help="assemble only the SDC views")
     arguments = parser.parse_args()
+    if not arguments.constraints_only and not arguments.sdc_copy:
+        parser.error("--sdc-copy is needed for the models")
     try:
+        if arguments.constraints_only:
+            for mode in ("func", "shift"):
+                constraints(arguments.work, arguments.out, mode)
+            return 0
         insertion = {corner: liberty(arguments.work, arguments.out, corner, arguments.sdc_copy)
                      for corner in CORNERS}
         abstract(arguments.work, arguments.out)
