@@ -19,8 +19,13 @@ measure() {
     local libs_variable="${corner^^}_LIB_FILES"
     ODB="$odb" SPEF="$work/$name.spef" SDC="$root/constraints/vashka_src_func.sdc" CORNER=$corner \
       LIB_FILES="${!libs_variable}" REPORT="$work/${name}_$corner.rpt" SINK_TABLE="$work/${name}_$corner.sinks" \
-      $OPENROAD_EXE -threads 4 -no_init -no_splash -exit "$CLOCK_REPORT_TCL" \
+      $OPENROAD_EXE -threads 2 -no_init -no_splash -exit "$CLOCK_REPORT_TCL" \
       > "$LOG_DIR/5_4_clock_eco_report_${name}_$corner.log" 2>&1 &
+    pids+=($!)
+    ODB="$odb" SPEF="$work/$name.spef" SDC="$root/constraints/vashka_src_shift.sdc" MODE=shift \
+      CORNER=$corner LIB_FILES="${!libs_variable}" REPORT="$work/${name}_shift_$corner.rpt" \
+      $OPENROAD_EXE -threads 2 -no_init -no_splash -exit "$CLOCK_REPORT_TCL" \
+      > "$LOG_DIR/5_4_clock_eco_report_${name}_shift_$corner.log" 2>&1 &
     pids+=($!)
   done
   # The report exits 1 on a missed target, which is what the rounds are for
@@ -28,7 +33,8 @@ measure() {
     wait "$pid" || true
   done
   for corner in slow fast; do
-    if [ ! -s "$work/${name}_$corner.sinks" ] || ! grep -q '^result ' "$work/${name}_$corner.rpt"; then
+    if [ ! -s "$work/${name}_$corner.sinks" ] || ! grep -q '^result ' "$work/${name}_$corner.rpt" \
+      || ! grep -q '^result ' "$work/${name}_shift_$corner.rpt"; then
       echo "clock ECO: the $corner clock report of $name did not finish"
       exit 1
     fi
@@ -53,7 +59,9 @@ done
 measure "$odb" after
 
 # Summary of each measurement
-for report in "$work"/before_*_slow.rpt "$work"/before_*_fast.rpt "$work"/after_slow.rpt "$work"/after_fast.rpt; do
+for report in "$work"/before_[0-9]_slow.rpt "$work"/before_[0-9]_fast.rpt "$work"/after_slow.rpt "$work"/after_fast.rpt \
+  "$work"/before_*_shift_slow.rpt "$work"/before_*_shift_fast.rpt "$work"/after_shift_slow.rpt \
+  "$work"/after_shift_fast.rpt; do
   echo "== $(basename "$report" .rpt)"
   grep -E '^(PASS|FAIL) ' "$report"
 done > "$REPORTS_DIR/5_4_clock_eco.rpt"

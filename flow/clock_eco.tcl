@@ -49,8 +49,10 @@ read_table $::env(ECO_TABLE_SLOW) slow
 # Offset is the divided-clock register's arrival minus the clk_f register's. A leaf whose
 # earliest offset at the fast corner is under the window gets delay on its output, within what
 # its latest offset at the slow corner allows.
-set window_low 5.0
-set window_high 62.0
+# The aims leave margin against the movement of the ECO's own routing and of the last hold
+# repair (up to 4 ps at the window floor and 14 ps at the lead in run R9).
+set window_low 8.0
+set window_high 60.0
 foreach pair $pairs {
   lassign $pair launch capture
   set clocks [list $clock_of($launch) $clock_of($capture)]
@@ -88,8 +90,10 @@ set steps {
   HB1xp67_ASAP7_75t_L     59.5 32.6
   HB2xp67_ASAP7_75t_SL    65.3 37.0
 }
-proc step_delay { step corner } {
-  set index [expr { $corner == "slow" ? 1 : 2 }]
+proc step_delay { step corner { leaf {} } } {
+  if { [string match resize:* $step] } {
+    return $::measured($leaf,$step,$corner)
+  }
   foreach {name slow fast} $::steps {
     if { $name == $step } {
       return [expr { $corner == "slow" ? $slow : $fast }]
@@ -111,6 +115,33 @@ proc leaf_step { leaf } {
   return [[$delay getMaster] getName]
 }
 
+# Smaller steps
+# A slower leaf buffer gives steps below a copy's. Their delays are measured on one of the
+# leaf's registers, with the extracted parasitics, by swapping the master and back.
+foreach name [array names driver_of] {
+  set sink_of($driver_of($name)) $name
+}
+proc measure_resizes { leaf } {
+  set buffer [$::block findInst $leaf]
+  set original [$buffer getMaster]
+  if { $buffer == "NULL" || [$original getName] != "BUFx12_ASAP7_75t_SL" } {
+    return {}
+  }
+  set pin [sta::find_pin $::sink_of($leaf)]
+  set slow [get_property $pin arrival_max_rise]
+  set fast [get_property $pin arrival_min_rise]
+  set result {}
+  foreach master {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL
+                  BUFx8_ASAP7_75t_L} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set ::measured($leaf,resize:$master,slow) [expr { [get_property $pin arrival_max_rise] - $slow }]
+    set ::measured($leaf,resize:$master,fast) [expr { [get_property $pin arrival_min_rise] - $fast }]
+    lappend result resize:$master $::measured($leaf,resize:$master,slow) $::measured($leaf,resize:$master,fast)
+  }
+  $buffer swapMaster $original
+  return $result
+}
+
 # Which step each leaf needs. A round after the first corrects the measured error of the
 # step in place, so its target is the present step's delay plus the shortfall.
 set plan {}
@@ -118,8 +149,16 @@ foreach leaf [lsort [array names fast_min]] {
   set present [leaf_step $leaf]
   set present_fast [step_delay $present fast]
   set present_slow [step_delay $present slow]
+  set candidates $steps
+  if { $present == "none" } {
+    set candidates {}
+    foreach item [lsort -real -index 1 [concat [lmap {name slow fast} $steps { list $name $slow $fast }] \
+                    [lmap {name slow fast} [measure_resizes $leaf] { list $name $slow $fast }]]] {
+      lappend candidates {*}$item
+    }
+  }
   set best {}
-  foreach {name slow fast} $steps {
+  foreach {name slow fast} $candidates {
     set low [expr { min($fast_min($leaf) - $present_fast + $fast,
                         $slow_min($leaf) - $present_slow + $slow) - $window_low }]
     set high [expr { $window_high - max($slow_max($leaf) - $present_slow + $slow,
@@ -138,25 +177,110 @@ foreach leaf [lsort [array names fast_min]] {
     $leaf $fast_min($leaf) $slow_max($leaf) $present $step $margin]
 }
 
-# Predicted slow arrivals after the steps, for the macro lead
-foreach name [array names clock_of] {
-  set added($name) 0.0
-}
-foreach item $plan {
-  lassign $item leaf present step
-  set change [expr { [step_delay $step slow] - [step_delay $present slow] }]
-  foreach name [array names driver_of] {
-    if { $driver_of($name) == $leaf } {
-      set added($name) $change
+# Predicted arrivals after the steps, at both corners
+proc predict { } {
+  global clock_of driver_of added plan
+  foreach name [array names clock_of] {
+    set added(slow,$name) 0.0
+    set added(fast,$name) 0.0
+  }
+  foreach item $plan {
+    lassign $item leaf present step
+    foreach corner {slow fast} {
+      set change [expr { [step_delay $step $corner $leaf] - [step_delay $present $corner $leaf] }]
+      foreach name [array names driver_of] {
+        if { $driver_of($name) == $leaf } {
+          set added($corner,$name) $change
+        }
+      }
     }
   }
 }
+predict
+
+# clk_q register band
+# The clk_q registers of the delay-line field sit near the root of their tree, while the
+# crossing registers by the MAC and stage 1 are at the far end of it and take the window's
+# steps on top. Leaves whose registers all lie below the band are lifted into it, so that the
+# register-file pins, which lead the field's registers, stay within the skew limit of the
+# latest register. Only leaves that drive nothing but clk_q registers are lifted.
+set band 30.0
+set latest 0.0
+foreach name [array names clock_of] {
+  if { $clock_of($name) == "clk_q" && $kind_of($name) == "registers" } {
+    set latest [expr { max($latest, $arrival(slow,$name) + $added(slow,$name)) }]
+  }
+}
+set floor [expr { $latest - $band }]
+foreach name [array names clock_of] {
+  if { $clock_of($name) != "clk_q" || $kind_of($name) != "registers" } {
+    continue
+  }
+  set leaf $driver_of($name)
+  set value [expr { $arrival(slow,$name) + $added(slow,$name) }]
+  if { ![info exists leaf_low($leaf)] } {
+    set leaf_low($leaf) $value
+    set leaf_high($leaf) $value
+  }
+  set leaf_low($leaf) [expr { min($leaf_low($leaf), $value) }]
+  set leaf_high($leaf) [expr { max($leaf_high($leaf), $value) }]
+}
+set lifted 0
+foreach leaf [lsort [array names leaf_low]] {
+  if { [info exists fast_min($leaf)] || $leaf_low($leaf) >= $floor } {
+    continue
+  }
+  set buffer [$block findInst $leaf]
+  if { $buffer == "NULL" || ![regexp {^(BUF|CLKBUF)} [[$buffer getMaster] getName]] } {
+    utl::warn FLW 997 "clk_q registers on $leaf lie below the band, but it is not a leaf buffer"
+    continue
+  }
+  set only_registers 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    # The tree builder's dummy loads (clkload) go with the registers
+    if { [$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]] } {
+      # The database escapes brackets in names, the sink table does not
+      set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { ![info exists clock_of($pin)] || $clock_of($pin) != "clk_q" || $kind_of($pin) != "registers" } {
+        set only_registers 0
+      }
+    }
+  }
+  if { !$only_registers } {
+    utl::warn FLW 998 "$leaf drives other pins than clk_q registers and is not lifted"
+    continue
+  }
+  set present [leaf_step $leaf]
+  set choice {}
+  foreach {name slow fast} $steps {
+    set change [expr { $slow - [step_delay $present slow] }]
+    if { $leaf_high($leaf) + $change > $latest } {
+      break
+    }
+    set choice $name
+    if { $leaf_low($leaf) + $change >= $floor } {
+      break
+    }
+  }
+  if { $choice == {} || $choice == $present } {
+    continue
+  }
+  lappend plan [list $leaf $present $choice]
+  incr lifted
+  utl::info FLW 990 [format "leaf %s: clk_q registers %.1f to %.1f ps, band %.1f to %.1f ps, step %s -> %s" \
+    $leaf $leaf_low($leaf) $leaf_high($leaf) $floor $latest $present $choice]
+}
+utl::info FLW 999 [format "clk_q band %.1f to %.1f ps at the slow corner, %d leaves lifted" $floor $latest $lifted]
+predict
 
 # Macro clock pin buffers
 # Each pin's buffer is sized so that the pin leads the mean of the registers that feed its
-# port by 40 ps at the slow corner. Delays are those of the buffer on a macro pin.
-set lead_target 40.0
-set lead_tolerance 4.0
+# port by 38 ps at the slow corner, and no pin leads the latest clk_q register by more than
+# 70 ps. A delay cell ahead of the buffer serves where the slowest buffer leaves the pin too
+# early. Delays are those of the buffer on a macro pin and of the delay cell on its input.
+set lead_target 38.0
+set lead_tolerance 3.0
+set skew_target 70.0
 set pin_buffers {
   BUFx24_ASAP7_75t_SL 33
   BUFx12_ASAP7_75t_SL 38
@@ -165,7 +289,24 @@ set pin_buffers {
   BUFx2_ASAP7_75t_SL  70
   BUFx2_ASAP7_75t_L   88
 }
+set pin_delays {
+  none                  0.0
+  BUFx2_ASAP7_75t_SL   22.5
+  HB1xp67_ASAP7_75t_SL 26.9
+  BUFx2_ASAP7_75t_L    27.6
+  HB1xp67_ASAP7_75t_L  33.0
+  HB2xp67_ASAP7_75t_SL 38.8
+}
+set latest_q 0.0
+foreach name [array names clock_of] {
+  if { $clock_of($name) == "clk_q" && $kind_of($name) == "registers" } {
+    set latest_q [expr { max($latest_q, $arrival(slow,$name) + $added(slow,$name)) }]
+  }
+}
 set resized {}
+set pin_steps {}
+set predicted_leads {}
+set earliest_pin 1e9
 foreach pin [lsort [array names feeds]] {
   set drivers $feeds($pin)
   if { $drivers == {} } {
@@ -173,29 +314,90 @@ foreach pin [lsort [array names feeds]] {
   }
   set total 0.0
   foreach register $drivers {
-    set total [expr { $total + $arrival(slow,$register) + $added($register) }]
+    set total [expr { $total + $arrival(slow,$register) + $added(slow,$register) }]
   }
-  set lead [expr { $total / [llength $drivers] - $arrival(slow,$pin) }]
+  set mean [expr { $total / [llength $drivers] }]
+  set lead [expr { $mean - $arrival(slow,$pin) }]
   set buffer [$block findInst $driver_of($pin)]
   set master [[$buffer getMaster] getName]
   if { ![dict exists $pin_buffers $master] } {
     utl::warn FLW 991 "$pin is driven by $master, which is not a pin buffer"
     continue
   }
-  set wanted [expr { [dict get $pin_buffers $master] + $lead - $lead_target }]
-  set choice $master
+  set present_delay none
+  set ahead [$block findInst clock_eco_pin_delay_[$buffer getName]]
+  if { $ahead != "NULL" } {
+    set present_delay [[$ahead getMaster] getName]
+  }
+  set own [expr { [dict get $pin_buffers $master] + [dict get $pin_delays $present_delay] }]
+  set target [expr { $mean - $lead_target }]
+  if { $clock_of($pin) == "clk_q" } {
+    set target [expr { max($target, $latest_q - $skew_target) }]
+  }
+  set wanted [expr { $own + $target - $arrival(slow,$pin) }]
+  set choice [list $master $present_delay]
+  set best 1e9
   foreach {candidate delay} $pin_buffers {
-    if { abs($delay - $wanted) < abs([dict get $pin_buffers $choice] - $wanted) } {
-      set choice $candidate
+    foreach {cell extra} $pin_delays {
+      set miss [expr { abs($delay + $extra - $wanted) }]
+      # A delay cell costs a cell and a net, so it must gain at least 2 ps
+      if { $cell != "none" } {
+        set miss [expr { $miss + 2.0 }]
+      }
+      if { $miss < $best } {
+        set best $miss
+        set choice [list $candidate $cell]
+      }
     }
   }
-  if { abs($lead - $lead_target) <= $lead_tolerance } {
-    set choice $master
+  if { abs($arrival(slow,$pin) - $target) <= $lead_tolerance } {
+    set choice [list $master $present_delay]
   }
-  utl::info FLW 992 [format "%s: lead %.1f ps after the steps, buffer %s -> %s" $pin $lead $master $choice]
-  if { $choice != $master } {
-    lappend resized [list $buffer $choice]
+  lassign $choice new_master new_delay
+  set new_arrival [expr { $arrival(slow,$pin) + [dict get $pin_buffers $new_master]
+    + [dict get $pin_delays $new_delay] - $own }]
+  lappend predicted_leads [expr { $mean - $new_arrival }]
+  if { $clock_of($pin) == "clk_q" } {
+    set earliest_pin [expr { min($earliest_pin, $new_arrival) }]
   }
+  utl::info FLW 992 [format "%s: lead %.1f ps after the steps, buffer %s -> %s, delay %s -> %s, lead %.1f ps" \
+    $pin $lead $master $new_master $present_delay $new_delay [expr { $mean - $new_arrival }]]
+  if { $new_master != $master } {
+    lappend resized [list $buffer $new_master]
+  }
+  if { $new_delay != $present_delay } {
+    lappend pin_steps [list $buffer $new_delay]
+  }
+}
+
+# Predicted figures of the clock report after this round
+set window_fast 1e9
+set window_slow -1e9
+foreach pair $pairs {
+  lassign $pair launch capture
+  set clocks [list $clock_of($launch) $clock_of($capture)]
+  if { "clk_f" ni $clocks || [lsort -unique $clocks] == "clk_f" } {
+    continue
+  }
+  set divided [expr { $clock_of($launch) != "clk_f" ? $launch : $capture }]
+  set fast [expr { $clock_of($launch) != "clk_f" ? $capture : $launch }]
+  set window_fast [expr { min($window_fast, $arrival(fast,$divided) + $added(fast,$divided)
+    - $arrival(fast,$fast) - $added(fast,$fast)) }]
+  set window_slow [expr { max($window_slow, $arrival(slow,$divided) + $added(slow,$divided)
+    - $arrival(slow,$fast) - $added(slow,$fast)) }]
+}
+set earliest_q 1e9
+foreach name [array names clock_of] {
+  if { $clock_of($name) == "clk_q" && $kind_of($name) == "registers" } {
+    set earliest_q [expr { min($earliest_q, $arrival(slow,$name) + $added(slow,$name)) }]
+  }
+}
+utl::info FLW 989 [format "Predicted: window floor %.1f ps (fast), ceiling %.1f ps (slow), clk_q registers\
+ %.1f to %.1f ps, lead %.1f to %.1f ps, clk_q skew with the pins %.1f ps (slow)" $window_fast $window_slow \
+  $earliest_q $latest_q [tcl::mathfunc::min {*}$predicted_leads] [tcl::mathfunc::max {*}$predicted_leads] \
+  [expr { $latest_q - min($earliest_pin, $earliest_q) }]]
+if { [info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY) == 1 } {
+  exit 0
 }
 
 # Edits
@@ -211,6 +413,10 @@ set touched {}
 foreach item $plan {
   lassign $item leaf present step
   set buffer [$block findInst $leaf]
+  if { [string match resize:* $step] } {
+    lappend resized [list $buffer [string range $step 7 end]]
+    continue
+  }
   set copy [$block findInst clock_eco_copy_$leaf]
   set delay [$block findInst clock_eco_delay_$leaf]
   lassign [$buffer getLocation] x y
@@ -279,7 +485,39 @@ foreach item $resized {
     }
   }
 }
-utl::info FLW 993 "Round $round: [llength $plan] leaf steps changed, [llength $resized] pin buffers resized"
+foreach item $pin_steps {
+  lassign $item buffer cell
+  set name clock_eco_pin_delay_[$buffer getName]
+  set ahead [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  if { $ahead != "NULL" } {
+    set net [[$ahead findITerm Y] getNet]
+    set input [[$ahead findITerm A] getNet]
+    [$ahead findITerm A] disconnect
+    [$ahead findITerm Y] disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $ahead
+    [$buffer findITerm A] connect $input
+  }
+  lappend touched $input
+  if { $cell == "none" } {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set ahead [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $ahead setLocation $x $y
+  $ahead setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$ahead findITerm A] connect $input
+  [$ahead findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  lappend touched $net
+}
+utl::info FLW 993 "Round $round: [llength $plan] leaf steps changed, [llength $resized] pin buffers resized,\
+ [llength $pin_steps] pin delay cells changed"
 
 # Hold repair
 # With the scan enable lifted, the shift paths between registers of one tree are timed as

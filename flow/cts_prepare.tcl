@@ -98,8 +98,26 @@ set location [list [ord::dbu_to_microns [$pin_box xMin]] \
 insert_buffer -net scan_clk -buffer_cell BUFx12_ASAP7_75t_SL -buffer_name scan_clk_buffer \
   -net_name scan_clk_buffered -location $location
 
+# Test legs
+# In the shift mode scan_clk enters the clk_h and clk_q multiplexers directly and skips the
+# divider register, so in run R9 those trees reached their registers 39 and 72 ps before the
+# clk_f tree at the slow corner (26 and 38 ps at the fast one), and 1,700 hold buffers made up
+# for it. Small LVT buffers on each multiplexer's scan_clk input line the three trees up under
+# scan_clk. The clk_q leg allows for the clock ECO, which lifts most clk_q leaves by about
+# 20 ps at the slow corner.
+foreach {mux stages row} {u_clk_h_mux 2 2 u_clk_q_mux 3 3} {
+  set scan_input [get_pins u_clock_reset.$mux.u_cell/B1]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set location [list [expr { [ord::dbu_to_microns $pin_x] + 10.0 + $stage }] \
+      [ord::dbu_to_microns [expr { $core_top - $row * $row_height }]]]
+    set net [[[$block findInst u_clock_reset.$mux.u_cell] findITerm B1] getNet]
+    insert_buffer -net [$net getName] -load_pins $scan_input -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name ${mux}_test_leg_$stage -net_name ${mux}_test_leg_$stage -location $location
+  }
+}
+
 foreach inst [$block getInsts] {
-  if { [regexp {^(u_clk_._mux_trunk|u_clk_h_mux_delay_|scan_clk_buffer)} [$inst getName]] } {
+  if { [regexp {^(u_clk_._mux_trunk|u_clk_h_mux_delay_|u_clk_._mux_test_leg_|scan_clk_buffer)} [$inst getName]] } {
     lappend placed_root_cells $inst
   }
 }
