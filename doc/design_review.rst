@@ -5,7 +5,8 @@ Vashka-SRC design review
 The plan was reviewed before design work by reviewers who had no part in it and who were given
 only the requirements and the plan. Each finding below was shown with a concrete failing case,
 and the plan was fixed before the RTL was written. A second reading of the plan added the cases
-R2-1 to R2-6. The last column names the bench case (``+case=NAME`` of the top-level testbench),
+R2-1 to R2-6, and a reading of the clock-tree plan for release 1.1 against run R9's records
+added CT-1 to CT-3. The last column names the bench case (``+case=NAME`` of the top-level testbench),
 the own check or the run that covers the finding. Where it says "planned", the test or run does
 not exist yet and the finding stays open in ``signoff/pending``.
 
@@ -128,3 +129,18 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - After a reset in mid-packet, payload bytes are taken as a new command.
      - ``env_i[8]`` marks a packet's first byte. Words without it are discarded in IDLE and set STATUS.framing.
      - bench cases ``resets`` and ``packets``
+   * - CT-1
+     - serious
+     - Test legs that copy the divider path would repeat the functional offsets in the shift mode, which span 271.1 to 363.3 ps at SS in R9: 92.2 ps under one clock, ``scan_clk``, against 80 ps.
+     - The test legs line the divided trees up with ``clk_f`` under ``scan_clk``. The clock report gives ``scan_clk``'s span over all three trees against 80 ps, with each tree's span and the offsets between trees.
+     - clock report, shift mode, SS and FF: run R9 fails (142.4 and 87.9 ps, no test legs); run R10 (planned)
+   * - CT-2
+     - serious
+     - A root offset cannot hold the 0 to 70 ps window at both corners, since delays grow about 1.7 times from FF to SS. R9's ``clk_q`` pairs at -0.3 to 37.1 ps (FF) and 14.1 to 50.6 ps (SS) leave about 7 ps at either end, less than routing moves them.
+     - The window is budgeted at both corners together (latest SS offset less 1.7 times the earliest FF offset under 70 - 2.7 m). Each crossing leaf gets its own step from its own pairs, and each corner is measured in a session of its own.
+     - clock report at both corners on the final database: run R10 (planned)
+   * - CT-3
+     - serious
+     - No post-route step was planned, while no run met the lead and the window without one. Routed arrivals moved 3 to 67 ps from placement estimates, and R9's last hold repair alone moved the skew from 80.7 to 80.9 ps and the window from +1.3 to -0.3 ps.
+     - A post-route clock trim is a scripted stage (``make eco``), with hold repaired in its round and aims at least 8 ps inside each limit. The clock report that judges the layout reads the final database, after the last routing change.
+     - clock report on the final database, in run record R10 (planned)

@@ -71,6 +71,32 @@ set from that density. Summing the drop of each layer between its feed points gi
 straps above them. M8 and M9 get their RC before the flow's own drop analysis, since the platform
 gives them none. Sign-off's static drop on run R9 is 1.23% (8.6 mV).
 
+Clock trees
+===========
+
+Each tree starts at its test multiplexer in the rows under the ``clk_f`` pin, where the
+divider registers sit as well, and the tree builder takes it from a trunk buffer. The
+register-file and bank clock pins are kept off the builder's trees and hang on branches of
+their own (one for each macro or neighbouring pair). The tree plan in the specification (Clock
+trees and latency budget) sets the aims. Their margins come from how far the arrivals moved
+between a plan and the routed layout in earlier runs:
+
+=============================================== ================ ================================
+Movement                                        Size             Run
+=============================================== ================ ================================
+macro branches, placement estimate to routing   1 to 67 ps       R8, depending on the branch
+macro lead, ECO plan to its routed result       up to 13.8 ps    R9 (aimed at 40 ps, 26.2 ps
+                                                                 measured)
+crossing window floor, ECO plan to routing      3.7 ps           R9 (aimed at 5 ps, 1.3 ps)
+crossing window floor, last hold repair         1.6 ps           R9 (1.3 to -0.3 ps)
+``clk_q`` skew with the pins, last hold repair  0.2 ps           R9 (80.7 to 80.9 ps)
+=============================================== ================ ================================
+
+The largest movements came where the plan used table delays for cells that the same round then
+resized, so the trim measures its small steps in place and keeps its aims at least 8 ps inside
+each limit. The test legs sit beside the multiplexers that they feed, in the same rows, and are
+placed firm with the other root cells.
+
 Cell count
 ==========
 

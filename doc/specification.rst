@@ -653,6 +653,66 @@ so no clock gate sits on a crossing launcher. SRAM clock pins hang on the regist
 ps ahead of the registers that drive them, so that the macros' input hold (50 ps, 55 ps with the
 10% derate) needs few buffers, and skew including the macros stays within 80 ps.
 
+Tree plan and margins
+---------------------
+
+The limits above leave little room once the trees are routed, so the trees are aimed inside
+them with margins. Arrivals are late ones at SS and early ones at FF, each corner measured in an
+OpenROAD session of its own, since a session with both corners gives a divided clock the slow
+corner's source latency at the fast one too. The margins cover the movement seen between a plan
+and the routed result in runs R8 and R9 (Vashka-SRC floorplan, Clock trees).
+
+======================================= ==================== ===================================
+Figure                                  Aim                  Reason
+======================================= ==================== ===================================
+``clk_f`` register spread, SS           40 ps or less        R9 gave 34.8 ps from the tree
+                                                             builder alone
+``clk_h`` register spread, SS           30 ps or less        R9 gave 24.7 ps
+``clk_q`` register spread, SS           30 ps band, lifted   the field's registers hang near the
+                                        to the latest        root, 30 to 50 ps before the
+                                        register             crossing registers (cause below)
+crossing window floor, FF               8 ps                 movement up to 5.3 ps in R9
+crossing window ceiling, SS             60 ps                10 ps under the 70 ps limit
+SS ceiling less 1.7 times FF floor      48 ps or less        a margin of 8 ps at both ends
+macro pin lead, SS                      38 ps on the mean    8 ps above the 30 ps floor; the lead
+                                        of the drivers       moved 14 ps in R9
+``clk_q`` skew with the register files  70 ps or less        the lead is cut back to keep it,
+                                                             10 ps under the 80 ps limit
+``scan_clk`` span over all three trees  70 ps or less        the widest tree (``clk_q`` with its
+                                                             pins) sets the floor
+test leg of ``clk_h``                   two LVT BUFx2        about 36 ps at SS and 20 ps at FF
+test leg of ``clk_q``                   three LVT BUFx2      about 54 ps at SS and 30 ps at FF
+======================================= ==================== ===================================
+
+The ``clk_q`` registers spread because they sit in two places. About 1,900 of them (delay line,
+ingress, basis generator and most of the tap window) lie in the delay-line field near the root
+of their tree, while the crossing registers of the tap window and stage 1 sit by the MAC at the
+far end of it. In run R9 the first group arrived at 300 to 315 ps and the second at 320 to
+346 ps at SS, and the crossing window's delay steps lifted the second group to 352 ps. The
+register-file pins lead the first group, so the skew of ``clk_q`` with its pins spanned both
+groups and the lead (80.9 ps). The clock trim now lifts the field's leaves into the band under
+the latest ``clk_q`` register, and their pins follow them.
+
+A root offset cannot hold the crossing window at both corners, because delays grow about 1.7
+times from FF to SS. A step that lifts the FF floor by m raises the SS ceiling by about 1.7 m,
+so with a margin m at both ends the latest SS offset less 1.7 times the earliest FF offset must
+stay under 70 - 2.7 m. The trim therefore steps each crossing leaf on its own pairs, with the
+smallest step that brings them into the window at both corners. The steps are a slower leaf
+buffer (measured in place), a copy of the leaf buffer, or a delay cell and a copy.
+
+In the shift mode ``scan_clk`` feeds all three trees through the test multiplexers and the
+dividers are bypassed, so the divided trees lose the divider register and its inverter. In
+run R9, without test legs, they reached their registers 38.6 and 72.3 ps before the ``clk_f``
+tree at SS (26.3 and 38.0 ps at FF), and the span under ``scan_clk`` was 142.4 ps at SS and
+87.9 ps at FF. The legs are chosen to line the divided trees up with ``clk_f`` under
+``scan_clk``, not to copy their functional offsets, which would leave a span of about 92 ps at
+SS. The ``clk_q`` leg allows for the trim's lift of about 20 ps at SS.
+
+No run has met the lead and the window from the tree builder and the placement parasitics
+alone, so a post-route clock trim is part of the flow. It is planned on arrivals measured with
+the routed parasitics, and hold is repaired in the same round. The clock report that judges
+the layout reads the final database, after the last routing change.
+
 Floorplan
 =========
 
