@@ -8,8 +8,37 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(HOLD_SPEF_IN)
 }
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. constraints vashka_src_func.sdc]
+set mode func
+if { [info exists ::env(HOLD_MODE)] && $::env(HOLD_MODE) == "shift" } {
+  set mode shift
+}
+source [file join [file dirname [info script]] .. constraints vashka_src_$mode.sdc]
 set block [ord::get_db_block]
+
+# Shift mode
+# The clock trim moves the trees against each other, and under scan_clk the paths between
+# trees see other offsets than in the functional mode. The shift mode is repaired first, in a
+# session of its own, since a session that swaps one mode's clocks for the other's crashes the
+# timer. Its buffers are placed and routed with those of the functional pass. The LMS clock
+# gate is opened by its test enable, which OpenSTA otherwise holds shut in this mode.
+if { $mode == "shift" } {
+  set_case_analysis 0 [get_pins u_lms_update.u_clock_gate.u_cell/SE]
+  set_dont_use $::env(DONT_USE_CELLS)
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_buffer_percent 1
+  set names [open $::env(HOLD_NEW_CELLS) w]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $existing [$inst getName]] } {
+      puts $names [$inst getName]
+    }
+  }
+  close $names
+  write_db $::env(HOLD_ODB_OUT)
+  exit 0
+}
 
 # The ECO's hold repair ran before its routing. With the routed parasitics a few scan hops are
 # just under zero at the fast corner, so they get buffers here. The scan enable is lifted as in
@@ -20,10 +49,28 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Buffers of the shift-mode pass are moved onto their own place again, which hands their nets
+# to the incremental global routing
+set shift_cells {}
+if { [info exists ::env(HOLD_NEW_CELLS)] } {
+  set names [open $::env(HOLD_NEW_CELLS)]
+  set shift_cells [split [string trim [read $names]] "\n"]
+  close $names
+}
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
+foreach name $shift_cells {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "shift-mode hold buffer $name is not in the database"
+  }
+  dict unset existing $name
+  $inst setLocation {*}[$inst getLocation]
+}
+utl::info FLW 996 "[llength $shift_cells] hold buffers from the shift mode"
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -max_buffer_percent 1
 set_case_analysis 0 [get_ports scan_en]
 
