@@ -301,9 +301,22 @@ register, and it must lie in the specification's 0 to 70 ps window. For each SRA
 lead is the mean arrival of the registers that feed its port minus the pin's own arrival, and
 it must lie between 30 and 50 ps. Insertion delay, skew, crossing skew and the window are
 judged at both corners, the lead at the slow corner only. Both corners take about a minute
-together. ``bash tests/clock_report/run.sh --self-test`` shows that loosened limits pass and
-that tightened limits, a missing database, limits set outside the self-test and a time-out all
-fail.
+together.
+
+The report then reads the shift constraints, again one session per corner. There ``scan_clk``
+feeds all three trees, and each clock pin is given its tree by tracing its clock net back
+through buffers, inverters and clock gates to the test multiplexer that drives it. The report
+gives ``scan_clk``'s insertion from its pin, the span of each tree, the offsets of the
+divided trees from the ``clk_f`` tree, and fails on a span over all three trees above the
+80 ps limit. The LMS clock gate is opened by case analysis on its test enable, since OpenSTA
+passes no edge through a gate whose test enable is held at 1 and would leave 1,076 registers
+out. The divider registers drive only the deselected inputs of the test multiplexers in this
+mode and are listed apart, as in the functional mode. On run R9, which has no test legs, the
+shift mode fails with a span of 142.4 ps at SS and 87.9 ps at FF.
+
+``bash tests/clock_report/run.sh --self-test`` shows that loosened limits pass and that
+tightened limits (in both modes), a missing database, limits set outside the self-test and a
+time-out all fail. It passed its seven expectations on run R9.
 
 Results on the routed layout
 ============================
@@ -338,8 +351,7 @@ Weaknesses we know of
 - The clock report's crossing offsets compare arrivals of one view at both registers. They show
   how the trees line up and are not hold slacks, which sign-off's timing gives. The weight
   banks' lead is a mean over the ``clk_f`` and ``clk_q`` registers that feed them, and the
-  macros are judged by their lead alone, not as crossing pairs. Only the functional mode is
-  reported.
+  macros are judged by their lead alone, not as crossing pairs.
 - ``rsp_data`` is compared while ``rsp_valid`` is low only in the reset cases.
 - TAPS = 3 is legal, but every run uses four taps.
 - The timing of words from the envelope sender around a resync is left to the sender
