@@ -81,14 +81,18 @@ foreach pair $pairs {
 # them, with a small delay cell ahead of the copy for larger steps. The copy keeps the
 # registers' clock slew as it was. Added delay in ps at the slow and fast corners, derated
 # as in sign-off, from the kit's tables at the loads seen here.
+# The copy and the BUFx2_ASAP7_75t_SL step are the mean changes measured on the routed leaves of
+# the first R10 build (20.8 and 39.5 ps at SS, 12.1 and 22.1 ps at FF). The kit's tables had
+# given 26.5 and 49.0 ps at SS, so the other delay cells keep their table delay less the
+# BUFx2_ASAP7_75t_SL step's shortfall.
 set steps {
   none                     0.0  0.0
-  copy                    26.5 16.0
-  BUFx2_ASAP7_75t_SL      49.0 28.8
-  HB1xp67_ASAP7_75t_SL    53.4 30.4
-  BUFx2_ASAP7_75t_L       54.1 30.8
-  HB1xp67_ASAP7_75t_L     59.5 32.6
-  HB2xp67_ASAP7_75t_SL    65.3 37.0
+  copy                    20.8 12.1
+  BUFx2_ASAP7_75t_SL      39.5 22.1
+  HB1xp67_ASAP7_75t_SL    43.9 23.7
+  BUFx2_ASAP7_75t_L       44.6 24.1
+  HB1xp67_ASAP7_75t_L     50.0 25.9
+  HB2xp67_ASAP7_75t_SL    55.8 30.3
 }
 proc step_delay { step corner { leaf {} } } {
   if { [string match resize:* $step] } {
@@ -136,7 +140,10 @@ proc measure_resizes { leaf } {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     set ::measured($leaf,resize:$master,slow) [expr { [get_property $pin arrival_max_rise] - $slow }]
     set ::measured($leaf,resize:$master,fast) [expr { [get_property $pin arrival_min_rise] - $fast }]
-    lappend result resize:$master $::measured($leaf,resize:$master,slow) $::measured($leaf,resize:$master,fast)
+    # A weaker buffer loads the net above it less and can come out earlier, which is no step
+    if { $::measured($leaf,resize:$master,slow) > 0.5 && $::measured($leaf,resize:$master,fast) > 0.5 } {
+      lappend result resize:$master $::measured($leaf,resize:$master,slow) $::measured($leaf,resize:$master,fast)
+    }
   }
   $buffer swapMaster $original
   return $result
@@ -277,17 +284,13 @@ predict
 # Each pin's buffer is sized so that the pin leads the mean of the registers that feed its
 # port by 38 ps at the slow corner, and no pin leads the latest clk_q register by more than
 # 70 ps. A delay cell ahead of the buffer serves where the slowest buffer leaves the pin too
-# early. Delays are those of the buffer on a macro pin and of the delay cell on its input.
+# early. The buffers' delays are measured in place, the delay cell's are those on a buffer's input.
 set lead_target 38.0
 set lead_tolerance 3.0
 set skew_target 70.0
-set pin_buffers {
-  BUFx24_ASAP7_75t_SL 33
-  BUFx12_ASAP7_75t_SL 38
-  BUFx4_ASAP7_75t_SL  54
-  BUFx4_ASAP7_75t_L   63
-  BUFx2_ASAP7_75t_SL  70
-  BUFx2_ASAP7_75t_L   88
+set pin_masters {
+  BUFx24_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
 }
 set pin_delays {
   none                  0.0
@@ -320,7 +323,7 @@ foreach pin [lsort [array names feeds]] {
   set lead [expr { $mean - $arrival(slow,$pin) }]
   set buffer [$block findInst $driver_of($pin)]
   set master [[$buffer getMaster] getName]
-  if { ![dict exists $pin_buffers $master] } {
+  if { ![regexp {^BUF} $master] } {
     utl::warn FLW 991 "$pin is driven by $master, which is not a pin buffer"
     continue
   }
@@ -329,17 +332,28 @@ foreach pin [lsort [array names feeds]] {
   if { $ahead != "NULL" } {
     set present_delay [[$ahead getMaster] getName]
   }
-  set own [expr { [dict get $pin_buffers $master] + [dict get $pin_delays $present_delay] }]
+
+  # Each pin buffer is measured in place. In run R9 and in the first build of R10 a table of
+  # buffer delays missed the routed delays on some macro branches by up to 13 ps.
+  set sta_pin [sta::find_pin $pin]
+  set before [get_property $sta_pin arrival_max_rise]
+  set change {}
+  foreach candidate $pin_masters {
+    $buffer swapMaster [[ord::get_db] findMaster $candidate]
+    dict set change $candidate [expr { [get_property $sta_pin arrival_max_rise] - $before }]
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+
   set target [expr { $mean - $lead_target }]
   if { $clock_of($pin) == "clk_q" } {
     set target [expr { max($target, $latest_q - $skew_target) }]
   }
-  set wanted [expr { $own + $target - $arrival(slow,$pin) }]
+  set wanted [expr { $target - $arrival(slow,$pin) + [dict get $pin_delays $present_delay] }]
   set choice [list $master $present_delay]
   set best 1e9
-  foreach {candidate delay} $pin_buffers {
+  foreach candidate $pin_masters {
     foreach {cell extra} $pin_delays {
-      set miss [expr { abs($delay + $extra - $wanted) }]
+      set miss [expr { abs([dict get $change $candidate] + $extra - $wanted) }]
       # A delay cell costs a cell and a net, so it must gain at least 2 ps
       if { $cell != "none" } {
         set miss [expr { $miss + 2.0 }]
@@ -354,8 +368,8 @@ foreach pin [lsort [array names feeds]] {
     set choice [list $master $present_delay]
   }
   lassign $choice new_master new_delay
-  set new_arrival [expr { $arrival(slow,$pin) + [dict get $pin_buffers $new_master]
-    + [dict get $pin_delays $new_delay] - $own }]
+  set new_arrival [expr { $arrival(slow,$pin) + [dict get $change $new_master]
+    + [dict get $pin_delays $new_delay] - [dict get $pin_delays $present_delay] }]
   lappend predicted_leads [expr { $mean - $new_arrival }]
   if { $clock_of($pin) == "clk_q" } {
     set earliest_pin [expr { min($earliest_pin, $new_arrival) }]
