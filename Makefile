@@ -100,11 +100,14 @@ route: cts
 
 # The clock ECO's settings and step come from a makefile of their own, read after the flow's
 eco: route
-	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/eco.mk' --result $(FLOW_RESULTS)/5_4_clock_eco.odb eco \
+	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/eco.mk' --result $(FLOW_RESULTS)/5_4_clock_eco.odb \
+		--inputs flow/eco.mk --inputs flow/clock_eco.sh --inputs flow/clock_eco.tcl \
+		--inputs flow/clock_eco_extract.tcl --inputs scripts/clock_report.tcl eco \
 		do-5_4_clock_eco
 
 hold: eco
-	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/hold.mk' --result $(FLOW_RESULTS)/6_1_fill.odb hold \
+	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/hold.mk' --result $(FLOW_RESULTS)/6_1_fill.odb \
+		--inputs flow/hold.mk --inputs flow/hold_eco.tcl --inputs flow/clock_eco_extract.tcl hold \
 		do-5_5_hold_eco
 
 final: hold

@@ -101,6 +101,10 @@ def stage_hash(stage, values, known, own_stage, upstream, targets, args):
             path = token.replace("${FLOW_HOME}", args.flow_home)
             if os.path.isfile(path) and not os.path.realpath(path).startswith(work):
                 digest.update(f"  {file_digest(path)}\n".encode())
+    # The flow's variable dump leaves out the settings of makefiles given with -f, so the
+    # scripts of those stages are named here.
+    for path in args.inputs:
+        digest.update(f"input {path} {file_digest(os.path.join(project, path))}\n".encode())
     return digest.hexdigest()
 
 
@@ -127,6 +131,8 @@ def main():
     parser.add_argument("--project", required=True)
     parser.add_argument("--flow-home", required=True)
     parser.add_argument("--tools", default="")
+    parser.add_argument("--inputs", action="append", default=[],
+                        help="a file of the project that the stage reads")
     parser.add_argument("--settings", action="append", default=[],
                         help="STAGE=FILE: variables set there count from STAGE")
     args = parser.parse_args()
