@@ -48,7 +48,7 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - serious
      - Cells ahead of the trees leave the ``clk_q`` tree 277 ps of its 420 ps cap, and an ICG on a crossing launcher costs 30 to 45 ps more.
      - A latency budget per tree, SLVT root cells and trunks, tree wires on M5 and above, no clock gate on a crossing launcher.
-     - clock report (``make clock-report``) on run R8: insertion 305, 342 and 325 ps at SS, skew with the macros 47, 8 and 51 ps; the 0 to 70 ps alignment of ``clk_q`` is missed by up to 15.3 ps (listed)
+     - clock report (``make clock-report``) on run R10b: insertion 323, 364 and 360 ps at SS, skew with the macros 50, 22 and 74 ps, both divided clocks 0 to 70 ps after ``clk_f`` at every crossing pair at both corners; the macro lead misses on 4 of 36 pins (listed)
    * - DR-7
      - serious
      - The first synthesis count cannot be compared with 50,000 placed cells, since about 7,700 hold buffers and 8 to 24% growth come later.
@@ -93,12 +93,12 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - minor
      - Eight chains each within one tree cannot be balanced within 10%.
      - Chains may change tree, with a lockup latch at each change.
-     - own floorplan check traces the eight chains and their lockup latches; scan shift simulation of the routed netlist (``make scan-shift-sim``, run R8)
+     - own floorplan check traces the eight chains and their lockup latches; scan shift simulation of the routed netlist (``make scan-shift-sim``, run R10b)
    * - DR-16
      - minor
      - The delay-line field has the banks' power density and more total power, and M8 and M9 have no resistance in the platform.
      - Mesh pitch set over both macro fields, and M8 and M9 RC set before the flow's drop analysis.
-     - sign-off run of R8: static drop 1.23%
+     - sign-off run of R10b: static drop 1.23%
    * - R2-1
      - serious
      - The STEP limit was inverted: mu = 2^-STEP, so the plan accepted STEP = 0 and rejected safe steps.
@@ -133,14 +133,14 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - serious
      - Test legs that copy the divider path would repeat the functional offsets in the shift mode, which span 271.1 to 363.3 ps at SS in R9: 92.2 ps under one clock, ``scan_clk``, against 80 ps.
      - The test legs line the divided trees up with ``clk_f`` under ``scan_clk``. The clock report gives ``scan_clk``'s span over all three trees against 80 ps, with each tree's span and the offsets between trees.
-     - clock report, shift mode, SS and FF: run R9 fails (142.4 and 87.9 ps, no test legs); run R10 (planned)
+     - clock report, shift mode, SS and FF: run R9 fails (142.4 and 87.9 ps, no test legs); run R10b passes (73.7 and 57.2 ps, divided trees within 15.5 ps of ``clk_f``'s mean), run record R10
    * - CT-2
      - serious
      - A root offset cannot hold the 0 to 70 ps window at both corners, since delays grow about 1.7 times from FF to SS. R9's ``clk_q`` pairs at -0.3 to 37.1 ps (FF) and 14.1 to 50.6 ps (SS) leave about 7 ps at either end, less than routing moves them.
      - The window is budgeted at both corners together (latest SS offset less 1.7 times the earliest FF offset under 70 - 2.7 m). Each crossing leaf gets its own step from its own pairs, and each corner is measured in a session of its own.
-     - clock report at both corners on the final database: run R10 (planned)
+     - clock report at both corners on the final database: run R10b, ``clk_h`` and ``clk_q`` 7.8 and 8.2 ps after ``clk_f`` at worst at FF, 59.4 and 61.9 ps at worst at SS (48.0 ps by the budget, a margin of 8 ps), run record R10
    * - CT-3
      - serious
      - No post-route step was planned, while no run met the lead and the window without one. Routed arrivals moved 3 to 67 ps from placement estimates, and R9's last hold repair alone moved the skew from 80.7 to 80.9 ps and the window from +1.3 to -0.3 ps.
      - A post-route clock trim is a scripted stage (``make eco``), with hold repaired in its round and aims at least 8 ps inside each limit. The clock report that judges the layout reads the final database, after the last routing change.
-     - clock report on the final database, in run record R10 (planned)
+     - clock report on the final database, in run record R10: the trim's window, skew and span hold through its routing (planned floor 8.1 ps, measured 8.2 ps); the macro lead misses on 4 of 36 pins at 51.1 to 52.0 ps (listed)

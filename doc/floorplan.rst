@@ -114,6 +114,7 @@ after tree, repair and routing  81,234    run R8, with shift hold and macro bran
 synthesis, STEP reset fix       70,922    run R9
 placement, chains stitched      71,516    run R9
 after the clock ECO             83,367    run R9, with the ECO's leaf steps and hold buffers
+after the clock trim            81,731    run R10b, test legs and trim; 1,852 fewer hold buffers
 =============================== ========= ===========================================
 
 The plan expected about 50,000 placed cells. One tap changes the logic by about a thousand cells

@@ -12,8 +12,8 @@ entering on the south edge. What is seen at every port and in which cycle is in 
 description (Vashka-SRC interface). These notes cover what the chip team receives with the block
 and what it must provide to place, clock, reset, power and test it.
 
-Unless a figure names another run, the figures on this page come from run R9, the database of
-release 1.0, and the committed views are built from it.
+Unless a figure names another run, the figures on this page come from run R10b, the database of
+release 1.1, and the committed views are built from it.
 
 Hand-off views
 ==============
@@ -145,29 +145,29 @@ multiplexers, whose outputs are the roots of the ``clk_h`` and ``clk_q`` trees, 
 operation the chip provides ``clk_f`` only. In the shift mode all three multiplexers select ``scan_clk``.
 
 Insertion delay from an ideal rising edge at the ``clk_f`` pin to the clock pins of each clock's
-registers, with routed parasitics and without derates (R9, from the timing model headers and the
-pin table):
+registers, with routed parasitics and without derates (R10b, from the timing model headers and
+the pin table):
 
 ====== ===================== =====================
 Clock  SS, min to max (ps)   FF, min to max (ps)
 ====== ===================== =====================
-clk_f  272.3 to 305.4        170.7 to 202.6
-clk_h  319.2 to 342.8        194.9 to 212.9
-clk_q  281.8 to 332.3        179.0 to 224.5
+clk_f  267.9 to 304.7        168.1 to 202.0
+clk_h  322.8 to 343.4        196.2 to 213.2
+clk_q  296.1 to 340.0        188.2 to 232.3
 ====== ===================== =====================
 
-With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 249.2 to 320.7 ps
+With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 245.0 to 319.9 ps
 at SS. The project's clock report, whose constraints drive the pin with a ``BUFx4_ASAP7_75t_L``,
 gives a few picoseconds more for the latest register. The divided clocks arrive later than
 ``clk_f`` because their path includes the divider register and the test multiplexer. The block
-holds them to within 0 to 70 ps after ``clk_f`` at crossing registers itself, with the miss listed
-under `Open items`_.
+holds them to within 0 to 70 ps after ``clk_f`` at crossing registers itself (7.8 ps at the
+earliest at FF and 61.9 ps at the latest at SS, clock report of R10b).
 
 The neighbouring blocks balance their own ``clk_f`` trees to 350 ps, and they trade unretimed
 1 GHz paths with this block. The clock owner must therefore bring ``clk_f`` to this block's pin
 later than to the neighbours' pins, by 350 ps less the block's insertion delay. Balanced on the
-latest ``clk_f`` register at SS, that is 350 - 305.4 = 44.6 ps (R9, nominal), or 29.3 ps against
-the derated 320.7 ps. At FF the delay to add is the neighbours' FF insertion less 202.6 ps. The
+latest ``clk_f`` register at SS, that is 350 - 304.7 = 45.3 ps (R10b, nominal), or 30.1 ps against
+the derated 319.9 ps. At FF the delay to add is the neighbours' FF insertion less 202.0 ps. The
 variation of the added delay is the clock owner's.
 
 Divided clocks and the sync pulse
@@ -247,15 +247,15 @@ south  ``us_i[13:0]``, ``us_q[13:0]``, ``us_valid``                     x = 196.
 east   ``cancel_i[13:0]``, ``cancel_q[13:0]``, ``cancel_valid``         y = 6.1 to 59.4 um
 ====== ================================================================ ==============================
 
-The coordinates of every pin are in ``vashka_src.pins`` (R9 layout).
+The coordinates of every pin are in ``vashka_src.pins`` (R10b layout).
 
 Power
 =====
 
-The block draws 92.31 mW on the workload at sign-off, of which 68.1 mW are the macros' stated
-figures (sign-off R9). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
+The block draws 92.37 mW on the workload at sign-off, of which 68.1 mW are the macros' stated
+figures (sign-off R10b). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
 bank and 1.2 mW per delay-line macro. The static drop inside the block is 1.23% of the supply
-(8.6 mV, sign-off R9). The limit of 2% per rail is shared with the levels above, because the
+(8.6 mV, sign-off R10b). The limit of 2% per rail is shared with the levels above, because the
 drop in the chip grid up to the block's M9 pins adds to the drop inside it, so the chip grid may
 drop at most 0.77% on each rail.
 
@@ -268,7 +268,7 @@ Scan
 ====
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops and three of 724
-(R9), all on the north edge. For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
+(R10b), all on the north edge. For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
 held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
 chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
 another. The reset synchronisers, the divider and the sync capture registers are not on the
@@ -276,17 +276,20 @@ chains. In functional operation ``test_mode``, ``scan_en`` and ``scan_clk`` are 
 the functional and shift modes are constrained, and the shift-mode budgets are 30% of the
 ``scan_clk`` period (3000 ps) on every port.
 
+In the shift mode the divided trees skip their divider, so each of their test multiplexers has
+a short delay line of LVT buffers on its ``scan_clk`` input (two for ``clk_h``, three for
+``clk_q``). With it the three trees line up under ``scan_clk``: insertion from the ``scan_clk``
+pin is 286.1 to 359.8 ps at SS and 151.9 to 209.0 ps at FF with the sign-off derates, a span of
+73.7 and 57.2 ps over every register and SRAM clock pin (clock report of R10b). The tester's
+``scan_clk`` needs no other alignment with the block.
+
 Open items
 ==========
 
-Release 1.0 is not signed off. Sign-off's command passes on R9, and the project's clock report
-fails on three figures, which stand in the project's list of pending misses after three
-attempts (run record R9):
-
-- ``clk_q``'s skew with the register files is 80.9 ps at SS, against 80 ps.
-- Four register-file read clocks (``g_ram[12]`` to ``g_ram[15]``) lead their registers by 26.2 to
-  29.1 ps, against 30 to 50 ps.
-- At FF, five crossing pairs have ``clk_q`` 0.3 ps before ``clk_f``, against 0 to 70 ps after.
-  Hold at every crossing pair is met in sign-off.
+Release 1.1 is not signed off. Sign-off's command passes on R10b, and the project's clock report
+fails on one figure, which stands in the project's list of pending misses after five attempts
+(run record R10): four SRAM clock pins (the read and write clocks of ``g_ram[0]`` and
+``g_ram[1]``) lead the registers that drive them by 51.1 to 52.0 ps, against 30 to 50 ps. Their
+input hold is met in sign-off.
 
 Timing through the SRAM macros rests on their typical-only views, as above.

@@ -321,13 +321,13 @@ time-out all fail. It passed its seven expectations on run R9.
 Results on the routed layout
 ============================
 
-In run R9 sign-off's gate-level simulation passed on the synthesized and the routed netlist,
+In run R10b sign-off's gate-level simulation passed on the synthesized and the routed netlist,
 and so did equivalence, the comparison with the RTL and crossings. The scan shift simulation
 passes on all eight chains, the clock bench on the routed netlist gives the same alignment table
-as on the RTL, and the views read back clean. The clock report fails on three figures, all
-listed in ``signoff/pending``: ``clk_q``'s skew with the register files is 80.9 ps at SS, four
-register-file read clocks lead their registers by 26.2 to 29.1 ps, and at FF five crossing pairs
-have ``clk_q`` 0.3 ps before ``clk_f`` (run record R9, clock report of R9).
+as on the RTL, the views read back clean, and two sessions write byte-identical SDC views. The
+clock report passes in the shift mode at both corners and in the functional mode at FF. At SS it
+fails on one figure, listed in ``signoff/pending``: four register-file clock pins lead their
+registers by 51.1 to 52.0 ps, against 30 to 50 ps (run record R10).
 
 Weaknesses we know of
 =====================
@@ -336,10 +336,15 @@ Weaknesses we know of
   on make's command line (another ``NUM_CORES``, for example) makes the flow start again from
   synthesis, and a build folder copied elsewhere did not reuse its stages. ``make signoff`` is
   therefore run without extra variables, and a record or release run of sign-off is started on
-  its own (run record R9).
-- The clock ECO aims the macro lead with arrivals measured before its routing, which reroutes the
-  whole design, so the lead and the crossing window move by a few picoseconds afterwards. It
-  does not hold the skew within ``clk_q`` while it adds delay.
+  its own (run record R9). The variable dump also leaves out the settings of the makefiles that
+  the eco and hold stages add with -f, so those stages name their scripts as inputs of their
+  own. A script that they read and do not name would still not rerun them.
+- The clock trim plans on arrivals measured before its routing, which reroutes the whole
+  design. Its pin buffers and leaf resizes are measured in place, but its copy and delay-cell
+  steps come from a calibration on one build, and the delay cells ahead of pin buffers from a
+  table, which is what leaves four pins over the lead. The trim runs one round.
+- The clock report in the shift mode opens the LMS clock gate by case analysis on its test
+  enable, like the views check and the flow's shift-mode hold repair.
 - The decimator mutant proof starts both LMS units from zeros, not from any equal state.
 - The views check opens the LMS clock gate by case analysis in the shift mode, because OpenSTA
   would otherwise leave the registers behind it untimed.
