@@ -15,6 +15,7 @@ help:
 	@echo "  make route            global and detailed routing, antenna repair, filler cells"
 	@echo "  make eco              clock ECO on the routed database, with hold repair"
 	@echo "  make hold             last hold repair on the clock ECO's database"
+	@echo "  make trim            macro pin trim by threshold voltage, after the last routing"
 	@echo "  make final            final report and GDS"
 	@echo "  make views            hand-off views of the final layout into build/views"
 	@echo "  make views-check      read the hand-off views back in OpenSTA, OpenROAD and KLayout"
@@ -70,10 +71,11 @@ STAGE = $(PYTHON) flow/stage.py \
 	--settings route=flow/route.mk \
 	--settings eco=flow/eco.mk \
 	--settings hold=flow/hold.mk \
+	--settings trim=flow/trim.mk \
 	--settings final=flow/final.mk \
 	--tools "$(TOOL_VERSIONS)"
 
-.PHONY: synth floorplan place-gp place cts route eco hold final
+.PHONY: synth floorplan place-gp place cts route eco hold trim final
 synth:
 	$(STAGE) --result $(FLOW_RESULTS)/1_synth.odb synth \
 		do-yosys-canonicalize do-yosys do-1_synth
@@ -110,7 +112,13 @@ hold: eco
 		--inputs flow/hold.mk --inputs flow/hold_eco.tcl --inputs flow/clock_eco_extract.tcl hold \
 		do-5_5_hold_eco
 
-final: hold
+trim: hold
+	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/trim.mk' --result $(FLOW_RESULTS)/6_1_fill.odb \
+		--inputs flow/trim.mk --inputs flow/pin_trim.tcl --inputs flow/clock_eco_extract.tcl \
+		--inputs scripts/clock_report.tcl trim \
+		do-5_6_pin_trim
+
+final: trim
 	$(STAGE) --result $(FLOW_RESULTS)/6_final.gds final \
 		do-6_final.sdc do-6_report do-gds
 

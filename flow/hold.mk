@@ -20,4 +20,5 @@ do-5_5_hold_eco:
 		HOLD_NEW_CELLS=$(OBJECTS_DIR)/5_5_hold_shift.cells HOLD_LOG=$(LOG_DIR)/5_5_hold_eco.log \
 		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_ECO_TCL)) > $(LOG_DIR)/5_5_hold_eco.log 2>&1 \
 		|| (tail -n 30 $(LOG_DIR)/5_5_hold_eco.log; exit 1)
+	cp $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/5_5_hold.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

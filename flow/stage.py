@@ -22,6 +22,7 @@ STAGES = [
     ("route", {"grt", "route"}),
     ("eco", set()),
     ("hold", set()),
+    ("trim", set()),
     ("final", {"final"}),
 ]
 STAGE_NAMES = [name for name, _ in STAGES]
