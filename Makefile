@@ -15,7 +15,7 @@ help:
 	@echo "  make route            global and detailed routing, antenna repair, filler cells"
 	@echo "  make eco              clock ECO on the routed database, with hold repair"
 	@echo "  make hold             last hold repair on the clock ECO's database"
-	@echo "  make trim            macro pin trim by threshold voltage, after the last routing"
+	@echo "  make trim             macro pin trim by threshold voltage, after the last routing"
 	@echo "  make final            final report and GDS"
 	@echo "  make views            hand-off views of the final layout into build/views"
 	@echo "  make views-check      read the hand-off views back in OpenSTA, OpenROAD and KLayout"
