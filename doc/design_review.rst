@@ -48,7 +48,7 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - serious
      - Cells ahead of the trees leave the ``clk_q`` tree 277 ps of its 420 ps cap, and an ICG on a crossing launcher costs 30 to 45 ps more.
      - A latency budget per tree, SLVT root cells and trunks, tree wires on M5 and above, no clock gate on a crossing launcher.
-     - clock report (``make clock-report``) on run R10b: insertion 323, 364 and 360 ps at SS, skew with the macros 50, 22 and 74 ps, both divided clocks 0 to 70 ps after ``clk_f`` at every crossing pair at both corners; the macro lead misses on 4 of 36 pins (listed)
+     - clock report (``make clock-report``) on run R10b: insertion 323, 364 and 360 ps at SS, skew with the macros 50, 22 and 74 ps, both divided clocks 0 to 70 ps after ``clk_f`` at every crossing pair at both corners; with the pin trim (run R10c) the macro lead is 37.9 to 49.6 ps and the ``clk_q`` skew 68.0 ps
    * - DR-7
      - serious
      - The first synthesis count cannot be compared with 50,000 placed cells, since about 7,700 hold buffers and 8 to 24% growth come later.
@@ -143,4 +143,4 @@ not exist yet and the finding stays open in ``signoff/pending``.
      - serious
      - No post-route step was planned, while no run met the lead and the window without one. Routed arrivals moved 3 to 67 ps from placement estimates, and R9's last hold repair alone moved the skew from 80.7 to 80.9 ps and the window from +1.3 to -0.3 ps.
      - A post-route clock trim is a scripted stage (``make eco``), with hold repaired in its round and aims at least 8 ps inside each limit. The clock report that judges the layout reads the final database, after the last routing change.
-     - clock report on the final database, in run record R10: the trim's window, skew and span hold through its routing (planned floor 8.1 ps, measured 8.2 ps); the macro lead misses on 4 of 36 pins at 51.1 to 52.0 ps (listed)
+     - clock report on the final database, in run record R10: the trim's window, skew and span hold through its routing (planned floor 8.1 ps, measured 8.2 ps); the macro lead missed on 4 of 36 pins at 51.1 to 52.0 ps, and the pin trim after the last routing change (``make trim``, run R10c) brought all 36 to 37.9 to 49.6 ps

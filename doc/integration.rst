@@ -286,10 +286,10 @@ pin is 286.1 to 359.8 ps at SS and 151.9 to 209.0 ps at FF with the sign-off der
 Open items
 ==========
 
-Release 1.1 is not signed off. Sign-off's command passes on R10b, and the project's clock report
-fails on one figure, which stands in the project's list of pending misses after five attempts
-(run record R10): four SRAM clock pins (the read and write clocks of ``g_ram[0]`` and
-``g_ram[1]``) lead the registers that drive them by 51.1 to 52.0 ps, against 30 to 50 ps. Their
-input hold is met in sign-off.
+Nothing is pending: release 1.1 passes sign-off's command and every own check on R10c, the
+database of the committed views. R10c is R10b with 16 macro pin cells swapped between
+threshold voltages by the pin trim, so every figure on this page from R10b holds for it, except
+the macro lead (37.9 to 49.6 ps), the ``clk_q`` skew with the macros (68.0 ps at SS) and the
+Liberty headers' ``clk_q`` macro rows, which come from R10c.
 
 Timing through the SRAM macros rests on their typical-only views, as above.

@@ -710,8 +710,10 @@ SS. The ``clk_q`` leg allows for the trim's lift of about 20 ps at SS.
 
 No run has met the lead and the window from the tree builder and the placement parasitics
 alone, so a post-route clock trim is part of the flow. It is planned on arrivals measured with
-the routed parasitics, and hold is repaired in the same round. The clock report that judges
-the layout reads the final database, after the last routing change.
+the routed parasitics, and hold is repaired in the same round. After the last hold repair a pin
+trim swaps the buffer and delay cell of any SRAM clock pin whose lead lies outside 33 to 47 ps
+between their SLVT and LVT versions, which keep the footprint, so the routing stands. The
+clock report that judges the layout reads the final database, after the last change.
 
 Floorplan
 =========

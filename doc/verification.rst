@@ -324,10 +324,11 @@ Results on the routed layout
 In run R10b sign-off's gate-level simulation passed on the synthesized and the routed netlist,
 and so did equivalence, the comparison with the RTL and crossings. The scan shift simulation
 passes on all eight chains, the clock bench on the routed netlist gives the same alignment table
-as on the RTL, the views read back clean, and two sessions write byte-identical SDC views. The
-clock report passes in the shift mode at both corners and in the functional mode at FF. At SS it
-fails on one figure, listed in ``signoff/pending``: four register-file clock pins lead their
-registers by 51.1 to 52.0 ps, against 30 to 50 ps (run record R10).
+as on the RTL, the views read back clean, and two sessions write byte-identical SDC views. On R10b
+the clock report passed in the shift mode at both corners and in the functional mode at FF, and
+at SS it failed on one figure: four register-file clock pins led their registers by 51.1 to
+52.0 ps, against 30 to 50 ps. R10c, R10b with the pin trim, passes every own check, the clock
+report in both modes at both corners included (run record R10).
 
 Weaknesses we know of
 =====================
@@ -342,7 +343,8 @@ Weaknesses we know of
 - The clock trim plans on arrivals measured before its routing, which reroutes the whole
   design. Its pin buffers and leaf resizes are measured in place, but its copy and delay-cell
   steps come from a calibration on one build, and the delay cells ahead of pin buffers from a
-  table, which is what leaves four pins over the lead. The trim runs one round.
+  table, which left four pins over the lead in R10b. The trim runs one round, and the pin trim
+  after it can only swap threshold voltages, which moves a pin by about 10 to 15 ps.
 - The clock report in the shift mode opens the LMS clock gate by case analysis on its test
   enable, like the views check and the flow's shift-mode hold repair.
 - The decimator mutant proof starts both LMS units from zeros, not from any equal state.

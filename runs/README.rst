@@ -2,12 +2,12 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off run (R10b) are
+One row per run that decided something. The figures of the last whole sign-off run (R10c) are
 kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
-are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9 and R10b sign-off's figures;
+are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c sign-off's figures;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -33,12 +33,14 @@ R9    STEP reset fix, clock ECO  GDS, sign-off,    70,922       71,516        10
       and last hold repair       release 1.0                    83,367 final
 R10a  test legs, clock trim      GDS               70,922       71,516        not kept    not kept   not kept   not kept      not kept      not kept
       with table pin buffers                                    not kept
-R10b  pin buffers measured in    GDS, sign-off,    70,922       71,516        9,982       +15.7      0.0        +8.0 (FF)     0             0
-      place, calibrated steps    release 1.1                    81,731 final
+R10b  pin buffers measured in    GDS, sign-off     70,922       71,516        9,982       +15.7      0.0        +8.0 (FF)     0             0
+      place, calibrated steps                                   81,731 final
+R10c  pin trim by threshold      GDS, sign-off,    70,922       71,516        9,982       +15.7      0.0        +8.0 (FF)     0             0
+      voltage after routing      release 1.1                    81,731 final
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
 R6 was built from a copy of the repository with R5's clock tree hook, to see the comparison with
 the RTL pass before the new hook was ready. The cell area of R4 includes filler.
-R10a and R10b were built in one reused build folder, from the stage that changed. R10 is the
-clean rebuild of R10b's flow inputs; its outcome is in run record R10.
+R10a to R10c were built in one reused build folder, from the stage that changed. R10 is the clean
+rebuild of R10b's flow inputs; its outcome is in run record R10.

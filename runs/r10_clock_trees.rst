@@ -10,7 +10,10 @@ specification (Clock trees and latency budget, Tree plan and margins):
   field into a 30 ps band under the latest ``clk_q`` register, steps each crossing leaf into the
   window aimed at 8 ps (FF) to 60 ps (SS), and sizes each macro pin buffer for a 38 ps lead
   under a 70 ps cap on the ``clk_q`` skew, with the pin buffers measured in place;
-- a shift-mode pass in the last hold repair (``make hold``), in a session of its own.
+- a shift-mode pass in the last hold repair (``make hold``), in a session of its own;
+- a pin trim after the last hold repair (``make trim``), which swaps macro pin buffers and
+  their delay cells between the SLVT and LVT versions of one footprint, so nothing is placed or
+  routed again.
 
 It also adds the shift mode to the clock report and writes the SDC views in a stable order.
 
@@ -26,14 +29,18 @@ or from the stage that changed, at eight threads:
   routed parasitics, and takes the copy and BUFx2 steps from what R10a measured on its routed
   leaves (20.8 and 39.5 ps at SS where the tables gave 26.5 and 49.0 ps).
 
-R10 is a clean checkout of R10b's flow inputs built into an empty build folder with one
-``make signoff``. Every figure below is R10b's.
+- R10c adds the pin trim to R10b: the stages up to the routed trim are reused, the last hold
+  repair runs again (it adds no buffer, as in R10b), and the trim swaps 16 cells on 14 pins.
+
+R10 is the clean run of the release's flow inputs, built into an empty build folder with one
+``make signoff``. Figures below are R10b's where they name no run, since R10c changes only the
+threshold voltage of 16 macro pin cells.
 
 Clock report
 ------------
 
-``make clock-report`` on the final database, one OpenROAD session per mode and corner, after the
-last routing change.
+``make clock-report`` on R10b's final database, one OpenROAD session per mode and corner, after
+the last routing change. R10c's differences follow the tables.
 
 Functional mode, slow corner (SS):
 
@@ -139,21 +146,43 @@ clk_h after clk_f, SS              35.4 to 57.8   35.8 to 55.7   39.6 to 59.4   
 clk_h after clk_f, FF              4.8 to 19.8    5.3 to 17.8    7.8 to 20.7    from 8
 SS ceiling less 1.7 x FF floor     51.1 ps        48.7 ps        48.0 ps        48 ps
 macro lead, SS                     26.2 to 40.2   23.1 to 46.4   39.4 to 52.0   38 ps
-pins outside 30 to 50 ps           4 of 36        8 of 36        4 of 36
+pins outside 30 to 50 ps           4 of 36        8 of 36        4 of 36        none
 scan_clk span, SS / FF             142.4 / 87.9   63.6 / 51.7    73.7 / 57.2    70 ps
 insertion clk_f / clk_h / clk_q    324/363/352    323/361/354    323/364/360    350/420/420
 ================================== ============== ============== ============== ============
 
-What the trim planned and what it got, on R10b's routed database before the trim and after
+R10c, slow corner, functional mode:
+
+.. code-block:: text
+
+   PASS  insertion delay clk_f 322.8 ps, limit 350 ps
+   PASS  insertion delay clk_h 364.0 ps, limit 420 ps
+   PASS  insertion delay clk_q 360.2 ps, limit 420 ps
+   PASS  skew clk_f, registers and macros, 46.7 ps, limit 80 ps
+   PASS  skew clk_h, registers and macros, 21.7 ps, limit 80 ps
+   PASS  skew clk_q, registers and macros, 68.0 ps, limit 80 ps
+   PASS  crossing skew clk_f/clk_h, 130 pairs, worst 59.4 ps, limit 80 ps
+   PASS  clk_h after clk_f, 39.6 to 59.4 ps, window 0 to 70 ps
+   PASS  crossing skew clk_f/clk_q, 1373 pairs, worst 61.9 ps, limit 80 ps
+   PASS  clk_q after clk_f, 17.2 to 61.9 ps, window 0 to 70 ps
+   PASS  crossing skew clk_h/clk_q, 65 pairs, worst 25.7 ps, limit 80 ps
+   PASS  macro lead, 36 pins, 37.9 to 49.6 ps, window 30 to 50 ps
+
+R10c, the pin trim on R10b's database: macro lead 37.9 to 49.6 ps with no pin outside 30 to 50 ps,
+``clk_q`` skew with the pins 68.0 ps (SS) and 54.4 ps (FF), ``clk_f`` skew 46.7 ps (SS), and
+``scan_clk`` span 68.0 and 54.4 ps. The windows, insertion delays and register spreads are
+R10b's. The clock report passes in both modes at both corners.
+
+What the clock trim planned and what it got, on R10b's routed database before the trim and after
 its routing: window floor 8.1 ps planned and 8.2 ps measured (FF), ceiling 62.0 and 61.9 ps
 (SS), lead 33.8 to 40.0 ps planned and 39.4 to 52.0 ps measured, ``clk_q`` skew with the pins
 59.0 and 73.7 ps. The last hold repair added no buffer in either mode, so its routing moved
 nothing.
 
-The window now keeps the 8 ps margin of the plan at both corners, the ``clk_q`` skew and the
+In R10b the window keeps the 8 ps margin of the plan at both corners, the ``clk_q`` skew and the
 shift-mode span are within 80 ps with 6 ps to spare, and the test legs bring the divided trees
 to within 9.1 and 15.5 ps (SS) of the ``clk_f`` tree's mean under ``scan_clk``. One figure still
-misses: four pins of ``g_ram[0]`` and ``g_ram[1]`` lead by 51.1 to 52.0 ps. Each has a delay
+missed before the pin trim: four pins of ``g_ram[0]`` and ``g_ram[1]`` lead by 51.1 to 52.0 ps. Each has a delay
 cell ahead of its pin buffer (``HB1xp67_ASAP7_75t_L`` or ``HB2xp67_ASAP7_75t_SL``), and those
 delays still come from the table, which gave about 12 ps more than the routed cells. The
 ``clk_q`` register spread stays at 46.1 ps, against the band of 30 ps, because the leaves at
@@ -171,12 +200,13 @@ under this plan:
 4. This plan, table-sized pin buffers (R10a): 8 of 36 pins at 23.1 to 29.5 ps. The table
    missed the routed buffer delays by up to 13 ps. Measured in place on R10a's final database,
    another pin buffer brought each of the eight pins into 30 to 50 ps.
-5. This plan, pin buffers measured in place (R10b, R10): 4 of 36 pins at 51.1 to 52.0 ps,
-   each behind a delay cell whose delay came from the table.
-
-What limits it is the delay cell ahead of a pin buffer. The next step is to measure those
-cells too, or to calibrate them on this build as the leaf steps were, and to trim once more
-after routing with swaps that keep each cell's footprint.
+5. This plan, pin buffers measured in place (R10b): 4 of 36 pins at 51.1 to 52.0 ps, each
+   behind a delay cell whose delay came from the table.
+6. This plan, a pin trim after the last routing change (R10c): every pin whose lead lies
+   outside 33 to 47 ps gets the mix of SLVT and LVT versions of its buffer and delay cell that
+   comes nearest 40 ps, each mix read in place with the routed parasitics at SS. 14 pins were
+   trimmed and all 36 lie at 37.9 to 49.6 ps. The swaps keep each cell's footprint and pins, so
+   the routing and every other arrival stay as they were.
 
 The router log of R9's incremental-routing attempt was not kept, so the access points could
 not be read again. The trim keeps pin access for every instance and reroutes the whole
@@ -244,8 +274,10 @@ classes are those of R9 and stand for later recovery.
 Sign-off
 --------
 
-``signoff run --record`` on R10b's database ended in SIGNOFF PASS (29 checks passed, the lock
-and the rebuilt views among them; frozen, antenna, levels and faults have nothing to judge).
+``signoff run --record`` ended in SIGNOFF PASS on R10b's database and again on R10c's (29 checks
+passed each time, the lock and the rebuilt views among them; frozen, antenna, levels and faults
+have nothing to judge). The 17 recorded figures of R10c equal R10b's but for the power, 92.372
+against 92.373 mW, and ``runs/signoff.csv`` is R10c's record.
 
 ============================== ================ ================
 Sign-off figure                R9               R10b
@@ -262,11 +294,13 @@ DRC, routing, LVS              clean            clean
 ============================== ================ ================
 
 The own checks on R10b: every one passes except the clock report, which fails on the macro
-lead alone.
+lead alone. On R10c every own check passes: the clock simulations on the RTL and the routed netlist, xprop,
+loop latency, mutant proofs, scan shift of all eight chains, Vt mix (5.7% SLVT), the clock report,
+the views check and the views repeat.
 
 Clean rebuild
 -------------
 
-R10 is a clean clone of commit 13c75b2 (R10b's flow inputs and views) built into an empty build
-folder with one ``make signoff`` at eight threads. It had not finished when this record was
-written, so no figure here is R10's.
+R10 is a clean clone of commit 13c75b2 (R10b's flow inputs and views, before the pin trim) built
+into an empty build folder with one ``make signoff`` at eight threads. It had not finished when
+this record was written, so no figure here is R10's.

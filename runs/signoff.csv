@@ -11,7 +11,7 @@ vashka_src,exceptions,14
 vashka_src,hold_slack_ns,0.007973
 vashka_src,max_delays_ns,11
 vashka_src,period_ns,1
-vashka_src,power_mw,92.3732
+vashka_src,power_mw,92.3721
 vashka_src,setup_slack_ns,0.01568
 vashka_src,synth_cells,70922
 vashka_src,timed_endpoints,26418
