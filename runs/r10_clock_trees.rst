@@ -277,7 +277,9 @@ Sign-off
 ``signoff run --record`` ended in SIGNOFF PASS on R10b's database and again on R10c's (29 checks
 passed each time, the lock and the rebuilt views among them; frozen, antenna, levels and faults
 have nothing to judge). The 17 recorded figures of R10c equal R10b's but for the power, 92.372
-against 92.373 mW, and ``runs/signoff.csv`` is R10c's record.
+against 92.373 mW, and ``runs/signoff.csv`` is R10c's record. ``signoff run --release`` on R10c
+then ended in SIGNOFF PASS with 30 checks passed: lock 3 of 3, rebuilt 6 of 6 and the record
+19 of 19 among them, with nothing open.
 
 ============================== ================ ================
 Sign-off figure                R9               R10b
