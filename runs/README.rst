@@ -37,10 +37,13 @@ R10b  pin buffers measured in    GDS, sign-off     70,922       71,516        9,
       place, calibrated steps                                   81,731 final
 R10c  pin trim by threshold      GDS, sign-off,    70,922       71,516        9,982       +15.7      0.0        +8.0 (FF)     0             0
       voltage after routing      release 1.1                    81,731 final
+R10   clean rebuild of R10b's    GDS, sign-off,    70,922       71,516        9,982       +15.7      0.0        +8.0 (FF)     0             0
+      inputs, then the pin trim  release run                    81,731 final
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
 R6 was built from a copy of the repository with R5's clock tree hook, to see the comparison with
 the RTL pass before the new hook was ready. The cell area of R4 includes filler.
 R10a to R10c were built in one reused build folder, from the stage that changed. R10 is the clean
-rebuild of R10b's flow inputs; its outcome is in run record R10.
+rebuild of R10b's flow inputs, which then took the pin trim in its own folder and came out as
+R10c (run record R10).

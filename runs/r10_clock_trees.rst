@@ -303,6 +303,24 @@ the views check and the views repeat.
 Clean rebuild
 -------------
 
-R10 is a clean clone of commit 13c75b2 (R10b's flow inputs and views, before the pin trim) built
-into an empty build folder with one ``make signoff`` at eight threads. It had not finished when
-this record was written, so no figure here is R10's.
+R10 is a clean clone of commit 13c75b2 (R10b's flow inputs and views, before the pin trim)
+built into an empty build folder with one ``make signoff`` at eight threads, in 139 minutes.
+Its sign-off ended in SIGNOFF PASS with 30 checks passed, the rebuilt views 6 of 6 and the
+record 19 of 19 against R9's ``runs/signoff.csv`` among them. Its 17 recorded figures, the clock
+trim's plan and its clock report before and after the trim's routing are exactly R10b's.
+``make signoff`` then exited with status 1, because the own clock report failed on the four pin
+leads, as on R10b.
+
+The same checkout was then moved to the release commit fbede71 and ``make views`` was run in
+the same build folder. The stages up to the clock trim were reused; the last hold repair (whose
+makefile had changed), the pin trim, the final stage and the views ran again. The trim swapped
+the same 16 cells on 14 pins, the six committed views came out byte-identical to R10c's, and the
+clock report passes in both modes at both corners (lead 37.9 to 49.6 ps, ``clk_q`` skew 68.0 ps).
+``signoff run --record`` on that database ended in SIGNOFF PASS (29 checks passed) and wrote a
+``runs/signoff.csv`` identical to the committed one, and ``signoff run --release`` ended in
+SIGNOFF PASS with 30 checks passed: lock 3 of 3, rebuilt 6 of 6 and the record 19 of 19.
+
+The release database is therefore rebuilt from committed files in two steps in one build
+folder, not by one ``make signoff`` from an empty one. R10 shows the second-to-last state
+(commit 13c75b2) from a clean checkout, and the pin trim on top of it repeats R10c exactly.
+
