@@ -28,6 +28,7 @@ help:
 	@echo "  make mutant-proof     equivalence proofs of the mutants that survive the bench"
 	@echo "  make clock-report     insertion delay, skew and crossing alignment of the routed layout"
 	@echo "  make path-report      worst path of each group and the hold buffers of the routed layout"
+	@echo "  make power-report     workload power by class, from sign-off's power table and the routed layout"
 	@echo "  make clean-flow       remove the flow's build folder"
 
 # ==============================================================================
@@ -94,11 +95,11 @@ place: place-gp
 
 cts: place
 	$(STAGE) --result $(FLOW_RESULTS)/4_cts.odb cts \
-		do-4_1_cts do-4_2_shift_hold
+		do-4_1_cts do-4_cts
 
 route: cts
 	$(STAGE) --result $(FLOW_RESULTS)/5_route.odb route \
-		do-5_1_grt do-5_1_shift_hold do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		do-5_1_grt do-5_1_hold do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The clock ECO's settings and step come from a makefile of their own, read after the flow's
 eco: route
@@ -109,7 +110,8 @@ eco: route
 
 hold: eco
 	$(STAGE) --make '$(ORFS) -f $(CURDIR)/flow/hold.mk' --result $(FLOW_RESULTS)/6_1_fill.odb \
-		--inputs flow/hold.mk --inputs flow/hold_eco.tcl --inputs flow/clock_eco_extract.tcl hold \
+		--inputs flow/hold.mk --inputs flow/hold_eco.tcl --inputs flow/hold_route.tcl \
+		--inputs flow/power_swap.tcl --inputs flow/clock_eco_extract.tcl hold \
 		do-5_5_hold_eco
 
 trim: hold
@@ -201,6 +203,14 @@ clock-report:
 path-report: ODB = $(FLOW_RESULTS)/6_final.odb
 path-report:
 	ODB=$(ODB) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash tests/path_report/run.sh
+
+# Workload power of the routed database by class: clock trees, registers, logic and macros
+.PHONY: power-report
+power-report: ODB = $(FLOW_RESULTS)/6_final.odb
+power-report: SIGNOFF_RUN = $(SIGNOFF_OUT)/full
+power-report:
+	ODB=$(ODB) SIGNOFF_RUN=$(SIGNOFF_RUN) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
+		bash tests/power_report/run.sh
 
 # Scan shift through the eight chains of the routed netlist
 NETLIST ?= $(FLOW_RESULTS)/6_final.v

@@ -36,6 +36,16 @@ set_case_analysis 0 [get_ports scan_en]
 # scan_clk runs in scan shift only and is held low in functional operation.
 set_case_analysis 0 [get_ports scan_clk]
 
+# Scan inputs
+# There are no SI pins before the scan flops are swapped in.
+set scan_inputs [get_pins -quiet */SI]
+if { [llength $scan_inputs] > 0 } {
+  # The kit's SI hold check does not depend on SE, so case analysis on scan_en leaves it in
+  # this mode. With scan_en at 0 no SI pin reaches a register's state (make si-proof proves it
+  # by equivalence), so the checks on the SI pins are dropped. The shift mode times them all.
+  set_false_path -to $scan_inputs
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

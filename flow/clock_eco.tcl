@@ -1,4 +1,4 @@
-# Clock ECO on the routed database: one round of delay cells, pin buffers and hold repair
+# Clock ECO on the routed database: one round of delay cells and pin buffers
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -533,23 +533,12 @@ foreach item $pin_steps {
 utl::info FLW 993 "Round $round: [llength $plan] leaf steps changed, [llength $resized] pin buffers resized,\
  [llength $pin_steps] pin delay cells changed"
 
-# Hold repair
-# With the scan enable lifted, the shift paths between registers of one tree are timed as
-# well, since they see the same tree in both modes. Nets that this round changed have no
-# extracted parasitics yet, so the margin allows for them.
-unset_case_analysis [get_ports scan_en]
-set_dont_use $::env(DONT_USE_CELLS)
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
-set_case_analysis 0 [get_ports scan_en]
-
 # Legal placement of new and resized cells only
+# Hold is not repaired here. This session reads both corners, where a divided clock takes the
+# slow corner's source latency at the fast one, and the last hold repair follows at each corner.
 set movable [lmap item $resized { lindex $item 0 }]
 foreach inst [$block getInsts] {
-  if { ![dict exists $existing [$inst getName]] || [string match clock_eco_* [$inst getName]] } {
+  if { [string match clock_eco_* [$inst getName]] } {
     lappend movable $inst
   }
 }

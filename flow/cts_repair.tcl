@@ -433,9 +433,9 @@ proc report_macro_clocks { } {
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. constraints vashka_src_func.sdc]
 
-# Setup and hold repair at both corners, then legal placement
+# Setup repair at both corners, then legal placement
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 
 check_placement -verbose

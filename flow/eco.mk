@@ -1,9 +1,9 @@
 # Clock ECO settings
 # Rounds on the routed database: delay on divided-clock leaves for the crossing window, macro
-# pin buffers for the lead, hold repair, and routing of the changed nets. The last round's
-# database is the one that the final stage reads. One round: the router's pin access pass
-# reroutes the whole design, so a second round chases the changes of the first's routing
-# (run record R9).
+# pin buffers for the lead, and routing of the changed nets. Hold is left to the last repair.
+# The last round's database is the one that the final stage reads. One round: the router's pin
+# access pass reroutes the whole design, so a second round chases the changes of the first's
+# routing (run record R9).
 export CLOCK_ECO_SCRIPT = $(FLOW_DIR)/clock_eco.sh
 export CLOCK_ECO_TCL    = $(FLOW_DIR)/clock_eco.tcl
 export CLOCK_ECO_EXTRACT_TCL = $(FLOW_DIR)/clock_eco_extract.tcl

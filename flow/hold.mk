@@ -1,24 +1,48 @@
-# Last hold repair on the clock ECO's database
-# The clock ECO repairs hold before its routing, which then changes the parasitics of the whole
-# design. This step repairs what is left with the routed parasitics, as a small ECO of its own,
-# the shift mode first in a session of its own.
-export HOLD_ECO_TCL    = $(FLOW_DIR)/hold_eco.tcl
-export HOLD_ECO_MARGIN = 5
+# Last hold repair on the clock ECO's database, and the power recovery after it
+# Scan hops and short paths within one clock hold without a buffer by about as much as routing
+# moves them, so they are repaired only here, on the routed database after the clock trim. Each
+# mode and corner has a session of its own, the shift mode first, and their buffers are placed
+# and routed together. HOLD_ECO_MARGIN covers the movement of that routing (run record R11),
+# and HOLD_ECO_BUFFER_PERCENT is about twice the count expected here.
+export HOLD_ECO_TCL     = $(FLOW_DIR)/hold_eco.tcl
+export HOLD_ROUTE_TCL   = $(FLOW_DIR)/hold_route.tcl
 export HOLD_EXTRACT_TCL = $(FLOW_DIR)/clock_eco_extract.tcl
+export HOLD_ECO_MARGIN  = 5
+export HOLD_ECO_BUFFER_PERCENT = 2
+
+# Power recovery: SLVT data-path cells go to LVT where setup at the slow corner keeps
+# POWER_SETUP_MARGIN, the extraction's measured offset from sign-off (run record R11).
+export POWER_SWAP_TCL     = $(FLOW_DIR)/power_swap.tcl
+export POWER_SETUP_MARGIN = 10
+
+HOLD_SESSIONS = shift:fast shift:slow func:fast func:slow
 
 .PHONY: do-5_5_hold_eco
 do-5_5_hold_eco:
 	(ECO_ODB=$(RESULTS_DIR)/5_4_clock_eco.odb ECO_SPEF=$(OBJECTS_DIR)/5_4_clock_eco.spef \
 		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_EXTRACT_TCL)) > $(LOG_DIR)/5_5_hold_extract.log 2>&1 \
 		|| (tail -n 30 $(LOG_DIR)/5_5_hold_extract.log; exit 1)
-	(HOLD_MODE=shift HOLD_ODB_IN=$(RESULTS_DIR)/5_4_clock_eco.odb \
-		HOLD_SPEF_IN=$(OBJECTS_DIR)/5_4_clock_eco.spef HOLD_ODB_OUT=$(OBJECTS_DIR)/5_5_hold_shift.odb \
-		HOLD_NEW_CELLS=$(OBJECTS_DIR)/5_5_hold_shift.cells \
-		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_ECO_TCL)) > $(LOG_DIR)/5_5_hold_shift.log 2>&1 \
-		|| (tail -n 30 $(LOG_DIR)/5_5_hold_shift.log; exit 1)
-	(HOLD_ODB_IN=$(OBJECTS_DIR)/5_5_hold_shift.odb HOLD_SPEF_IN=$(OBJECTS_DIR)/5_4_clock_eco.spef \
-		HOLD_NEW_CELLS=$(OBJECTS_DIR)/5_5_hold_shift.cells HOLD_LOG=$(LOG_DIR)/5_5_hold_eco.log \
-		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_ECO_TCL)) > $(LOG_DIR)/5_5_hold_eco.log 2>&1 \
-		|| (tail -n 30 $(LOG_DIR)/5_5_hold_eco.log; exit 1)
-	cp $(RESULTS_DIR)/6_1_fill.odb $(RESULTS_DIR)/5_5_hold.odb
+	rm -f $(OBJECTS_DIR)/5_5_hold.cells
+	touch $(OBJECTS_DIR)/5_5_hold.cells
+	odb=$(RESULTS_DIR)/5_4_clock_eco.odb; \
+	for session in $(HOLD_SESSIONS); do \
+		mode=$${session%:*}; corner=$${session#*:}; \
+		(HOLD_MODE=$$mode CORNERS=$$corner HOLD_ODB_IN=$$odb HOLD_SPEF_IN=$(OBJECTS_DIR)/5_4_clock_eco.spef \
+			HOLD_ODB_OUT=$(OBJECTS_DIR)/5_5_hold_$${mode}_$$corner.odb HOLD_NEW_CELLS=$(OBJECTS_DIR)/5_5_hold.cells \
+			$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_ECO_TCL)) > $(LOG_DIR)/5_5_hold_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 30 $(LOG_DIR)/5_5_hold_$${mode}_$$corner.log; exit 1; }; \
+		odb=$(OBJECTS_DIR)/5_5_hold_$${mode}_$$corner.odb; \
+	done; \
+	(HOLD_ODB_IN=$$odb HOLD_NEW_CELLS=$(OBJECTS_DIR)/5_5_hold.cells HOLD_ODB_OUT=$(OBJECTS_DIR)/5_5_hold_routed.odb \
+		HOLD_LOG=$(LOG_DIR)/5_5_hold_route.log \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_ROUTE_TCL)) > $(LOG_DIR)/5_5_hold_route.log 2>&1 \
+		|| { tail -n 30 $(LOG_DIR)/5_5_hold_route.log; exit 1; }
+	(ECO_ODB=$(OBJECTS_DIR)/5_5_hold_routed.odb ECO_SPEF=$(OBJECTS_DIR)/5_5_hold_routed.spef \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_EXTRACT_TCL)) > $(LOG_DIR)/5_5_power_extract.log 2>&1 \
+		|| (tail -n 30 $(LOG_DIR)/5_5_power_extract.log; exit 1)
+	(POWER_ODB_IN=$(OBJECTS_DIR)/5_5_hold_routed.odb POWER_SPEF=$(OBJECTS_DIR)/5_5_hold_routed.spef \
+		POWER_ODB_OUT=$(RESULTS_DIR)/5_5_hold.odb POWER_SWAPS=$(REPORTS_DIR)/5_5_power_swaps.txt \
+		$(TIME_CMD) $(OPENROAD_EXE) -threads 2 -no_init -no_splash -exit $(POWER_SWAP_TCL)) > $(LOG_DIR)/5_5_power.log 2>&1 \
+		|| (tail -n 30 $(LOG_DIR)/5_5_power.log; exit 1)
+	cp $(RESULTS_DIR)/5_5_hold.odb $(RESULTS_DIR)/6_1_fill.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

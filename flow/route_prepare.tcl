@@ -1,3 +1,11 @@
+# Setup only in the stock repair
+# Hold is repaired afterwards at one corner per session, since with both corners loaded a
+# divided clock takes the slow corner's source latency at the fast corner too.
+rename ::repair_timing_helper ::orfs_repair_timing_helper
+proc ::repair_timing_helper { args } {
+  ::orfs_repair_timing_helper -setup {*}$args
+}
+
 # Clock nets on M5 and above, as the tree's wire estimate assumed
 set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
 

@@ -1,0 +1,90 @@
+# Placement and routing of the last hold repair's buffers
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+read_db $::env(HOLD_ODB_IN)
+set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+
+# New buffers
+# Each one is set on its own place again, which hands its nets to the incremental global routing.
+set names [open $::env(HOLD_NEW_CELLS)]
+set movable {}
+set new [dict create]
+foreach name [split [string trim [read $names]] "\n"] {
+  if { $name == "" } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "hold buffer $name is not in the database"
+  }
+  $inst setLocation {*}[$inst getLocation]
+  lappend movable $inst
+  dict set new $name 1
+}
+close $names
+utl::info FLW 997 "[llength $movable] hold buffers to place and route"
+
+# Legal placement of the new buffers only, one free site beside each
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $new [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if { $movable != {} } {
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -instances [lmap inst $movable { $inst getName }] -left 1 -right 1
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Routing of the nets that the buffers split
+set touched {}
+foreach inst $movable {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if { $movable != {} } {
+  # As in the clock ECO, an unreachable pin costs its net's wires and a restart
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
+                     -verbose 1 } message] } {
+      break
+    }
+    set log [open $::env(HOLD_LOG)]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if { $message != "DRT-1231" || $pins == {} || $attempt >= 6 } {
+      error "detailed routing after the hold repair failed: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" && [[$iterm getNet] getWire] != "NULL" } {
+        utl::info FLW 998 "Routing again [[$iterm getNet] getName], whose pin $pin had no access point"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(HOLD_ODB_OUT)
