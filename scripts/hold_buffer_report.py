@@ -8,14 +8,59 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-STEPS = [
-    ("tree", "func", "4_1_cts.log"),
-    ("tree", "shift", "4_2_shift_hold.log"),
-    ("global route", "func", "5_1_grt.log"),
-    ("global route", "shift", "5_1_shift_hold.log"),
-]
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
+
+# Hold repairs of each flow (step, mode, corner, log), the logs that must repair no hold, and the
+# databases after each step in flow order (file stem, label, step, modes, corners). A buffer goes
+# to the first database that holds it, and to the modes and corners that step repaired.
+FLOWS = {
+    "release 1.1": dict(
+        repairs=[
+            ("tree", "func", "both", "4_1_cts.log"),
+            ("tree", "shift", "both", "4_2_shift_hold.log"),
+            ("global route", "func", "both", "5_1_grt.log"),
+            ("global route", "shift", "both", "5_1_shift_hold.log"),
+            ("clock trim", "func, scan_en free", "both", "5_4_clock_eco_round_1.log"),
+            ("last repair", "shift", "both", "5_5_hold_shift.log"),
+            ("last repair", "func, scan_en free", "both", "5_5_hold_eco.log"),
+        ],
+        no_repair=[],
+        databases=[
+            ("4_1_cts", "tree step", "tree", ("func",), CORNERS),
+            ("4_2_shift_hold", "tree shift step", "tree", ("shift",), CORNERS),
+            ("5_route", "global route", "global route", MODES, CORNERS),
+            ("5_4_clock_eco", "clock trim", "clock trim", MODES, CORNERS),
+            ("6_final", "last repair", "last repair", MODES, CORNERS),
+        ],
+    ),
+    "per-corner hold repair": dict(
+        repairs=[
+            ("before routing", "func", "fast", "5_1_hold_func_fast.log"),
+            ("before routing", "shift", "fast", "5_1_hold_shift_fast.log"),
+            ("last repair", "shift", "fast", "5_5_hold_shift_fast.log"),
+            ("last repair", "shift", "slow", "5_5_hold_shift_slow.log"),
+            ("last repair", "func", "fast", "5_5_hold_func_fast.log"),
+            ("last repair", "func", "slow", "5_5_hold_func_slow.log"),
+        ],
+        no_repair=["4_1_cts.log", "5_1_grt.log", "5_4_clock_eco_round_1.log"],
+        databases=[
+            ("5_route", "before routing", "before routing", MODES, ("fast",)),
+            ("6_final", "last repair", "last repair", MODES, CORNERS),
+        ],
+    ),
+}
+
+# Release plan classes, in the plan's order
+CLASSES = [
+    "scan hop Q to SI, functional",
+    "short path within one clock",
+    "crossing between trees, functional",
+    "shift mode, across trees and within one tree",
+    "SRAM inputs",
+    "input ports",
+    "other",
+]
 
 
 def fail(text):
@@ -23,24 +68,58 @@ def fail(text):
     sys.exit(1)
 
 
-def repair_steps(logs):
-    rows = []
-    for step, mode, name in STEPS:
-        path = logs / name
-        if not path.is_file():
-            fail(f"{path} not found")
-        text = path.read_text(errors="replace")
-        found = re.search(r"Found (\d+) endpoints with hold violations", text)
-        inserted = re.search(r"Inserted (\d+) hold buffers", text)
-        if not found or not inserted:
-            fail(f"{path} has no hold repair")
-        # Iteration, resized, buffers, cloned gates, area, WNS, TNS, endpoint
-        table = [[field.strip() for field in line.split("|")]
-                 for line in text[found.end():inserted.start()].splitlines() if line.count("|") == 7]
-        first = next(row for row in table if row[0] == "0")
-        last = next(row for row in table if row[0] == "final")
-        rows.append((step, mode, int(found.group(1)), first[5], first[6], last[5], int(inserted.group(1))))
-    return rows
+def detect_flow(logs):
+    if not logs.is_dir():
+        fail(f"{logs} not found")
+    present = {path.name for path in logs.glob("*.log")}
+    name = "release 1.1" if "4_2_shift_hold.log" in present else "per-corner hold repair"
+    flow = FLOWS[name]
+    needed = {repair[3] for repair in flow["repairs"]} | set(flow["no_repair"])
+    foreign = ({repair[3] for other in FLOWS.values() for repair in other["repairs"]} - needed) & present
+    missing = needed - present
+    if missing or foreign:
+        found = "has 4_2_shift_hold.log" if name == "release 1.1" else "has no 4_2_shift_hold.log"
+        problems = [f"lacks {', '.join(sorted(missing))}"] if missing else []
+        problems += [f"holds {', '.join(sorted(foreign))} of the other flow"] if foreign else []
+        fail(f"the logs in {logs} match neither flow: the folder {found} (flow {name}) but "
+             + " and ".join(problems))
+    return name, flow
+
+
+def hold_repair(path):
+    text = path.read_text(errors="replace")
+    outcomes = list(re.finditer(r"Found (\d+) endpoints with hold violations|No hold violations found", text))
+    if not outcomes:
+        fail(f"{path} has no hold repair")
+    if len(outcomes) > 1:
+        fail(f"{path} has {len(outcomes)} hold repairs, the report reads one per log")
+    outcome = outcomes[0]
+    commands = [match.group(1) for match in re.finditer(r"^repair_timing\b.*-hold_margin\s+(\S+)", text, re.M)
+                if match.start() < outcome.start()]
+    margin = commands[-1] if commands else "-"
+    endpoints = int(outcome.group(1) or 0)
+    if endpoints == 0:
+        return dict(endpoints=0, wns_before="-", tns_before="-", wns_after="-", inserted=0, margin=margin)
+
+    inserted = re.compile(r"Inserted (\d+) hold buffers").search(text, outcome.end())
+    if inserted is None:
+        fail(f"{path} finds {endpoints} hold endpoints but gives no count of inserted buffers")
+    # Iteration, resized, buffers, cloned gates, area, WNS, TNS, endpoint
+    rows = [[field.strip() for field in line.split("|")]
+            for line in text[outcome.end():inserted.start()].splitlines() if line.count("|") == 7]
+    first = next((row for row in rows if row[0] == "0"), None)
+    last = next((row for row in rows if row[0] == "final"), None)
+    if first is None or last is None:
+        fail(f"{path} has a hold repair without its first and final iteration")
+    return dict(endpoints=endpoints, wns_before=first[5], tns_before=first[6], wns_after=last[5],
+                inserted=int(inserted.group(1)), margin=margin)
+
+
+def check_no_repair(path, name):
+    text = path.read_text(errors="replace")
+    inserted = sum(int(count) for count in re.findall(r"Inserted (\d+) hold buffers", text))
+    if inserted:
+        fail(f"{path} inserts {inserted} hold buffers, but the {name} flow repairs no hold in that step")
 
 
 def read_names(path):
@@ -56,6 +135,9 @@ def read_dump(path):
     registers = {}
     worst = {}
     served = defaultdict(int)
+    count = None
+    constraints = None
+    scan_ends = 0
     for line in path.read_text().splitlines():
         fields = line.split()
         if line.startswith("register "):
@@ -64,11 +146,21 @@ def read_dump(path):
             slack, removed = float(fields[1]), float(fields[2])
             entry = dict(slack=slack, removed=removed, launch=fields[3], capture=fields[4],
                          start=fields[5], end=fields[6], chain=len(fields[7].split(",")))
+            scan_ends += fields[6].endswith("/SI")
             for buffer in fields[7].split(","):
                 served[buffer] += 1
                 if buffer not in worst or slack < worst[buffer]["slack"]:
                     worst[buffer] = entry
-    return registers, worst, served
+        elif re.match(r"# \d+ hold buffers,", line):
+            count = int(fields[1])
+        elif line.startswith("# constraints "):
+            constraints = fields[2]
+    if count is None:
+        fail(f"{path} has no count of hold buffers at its end")
+    if constraints is None:
+        fail(f"{path} does not name its constraints")
+    return dict(registers=registers, worst=worst, served=served, count=count, constraints=constraints,
+                scan_ends=scan_ends)
 
 
 def instance(pin):
@@ -100,6 +192,27 @@ def cause(mode, path, registers):
     return "short path, one clock"
 
 
+def plan_class(mode, reason, step_modes):
+    # A functional step put this buffer on a scan hop for the SI check, which the functional
+    # constraints now drop, so only the shift mode times it
+    if step_modes == ("func",) and reason in ("scan hop in one tree", "scan hop across trees"):
+        return "scan hop Q to SI, functional"
+    if reason == "SRAM input hold":
+        return "SRAM inputs"
+    if reason in ("input port", "scan in port"):
+        return "input ports"
+    if mode == "func":
+        if reason in ("scan hop, SI check", "scan hop across clocks, SI check"):
+            return "scan hop Q to SI, functional"
+        if reason == "short path, one clock":
+            return "short path within one clock"
+        if reason == "tree offset between clocks":
+            return "crossing between trees, functional"
+    if mode == "shift" and reason not in ("scan out port", "output port"):
+        return "shift mode, across trees and within one tree"
+    return "other"
+
+
 def tree(name, registers):
     return registers.get(name, ("port", ""))[0] if name else "port"
 
@@ -121,53 +234,82 @@ def table(rows, header):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--dumps", type=Path, required=True, help="folder of hold_buffer_report.tcl output")
+    parser.add_argument("--dumps", type=Path, help="folder of hold_buffer_report.tcl output")
     parser.add_argument("--logs", type=Path, required=True, help="folder of the flow's logs")
+    parser.add_argument("--databases", action="store_true",
+                        help="only list the databases whose hold buffer names the report needs")
     args = parser.parse_args()
 
-    steps = repair_steps(args.logs)
-    tree_names = read_names(args.dumps / "hold_names_4_1_cts.txt")
-    shift_names = read_names(args.dumps / "hold_names_4_2_shift_hold.txt") - tree_names
-    final_names = read_names(args.dumps / "hold_names_6_final.txt")
+    name, flow = detect_flow(args.logs)
+    if args.databases:
+        print(" ".join(database[0] for database in flow["databases"]))
+        return
+    if args.dumps is None:
+        fail("--dumps is not given")
+
+    # Repair steps
+    steps = []
+    for step, mode, corner, log in flow["repairs"]:
+        result = hold_repair(args.logs / log)
+        steps.append([step, mode, corner, result["endpoints"], result["wns_before"], result["tns_before"],
+                      result["wns_after"], result["inserted"], result["margin"]])
+    for log in flow["no_repair"]:
+        check_no_repair(args.logs / log, name)
+
+    # Step of each buffer, from the databases after each step
+    names = {stem: read_names(args.dumps / f"hold_names_{stem}.txt") for stem, *_ in flow["databases"]}
+    final_names = names["6_final"]
+    origin = {}
+    for stem, label, step, modes, corners in flow["databases"]:
+        for buffer in names[stem] & final_names:
+            origin.setdefault(buffer, (label, step, modes, corners))
     dumps = {(mode, corner): read_dump(args.dumps / f"hold_buffers_{mode}_{corner}.txt")
              for mode in MODES for corner in CORNERS}
-    func_registers = dumps[("func", "slow")][0]
+    func_registers = dumps[("func", "slow")]["registers"]
 
     print("# Generated by scripts/hold_buffer_report.py")
-    print("\nHold repair steps, from the flow's logs (ps, flow parasitics, 20 ps margin)")
-    print(table([list(row) for row in steps],
-                ["step", "mode", "endpoints", "wns_before", "tns_before", "wns_after", "inserted"]))
-    print(f"\nHold buffers in the database: {len(final_names)} (tree step {len(tree_names & final_names)},"
-          f" tree shift step {len(shift_names & final_names)},"
-          f" global route {len(final_names - tree_names - shift_names)})")
+    found = "4_2_shift_hold.log present" if name == "release 1.1" else "no 4_2_shift_hold.log"
+    print(f"\nFlow: {name}, read from {args.logs} ({found})")
+    print("Constraints: " + ", ".join(sorted({dump["constraints"] for dump in dumps.values()})))
+    print("\nHold repair steps, from the flow's logs (ps, each at the parasitics of its own step)")
+    print(table(steps, ["step", "mode", "corner", "endpoints", "wns_before", "tns_before", "wns_after",
+                        "inserted", "margin"]))
+    print("margin is the -hold_margin of the step's repair_timing, where its log echoes the command.")
+    labels = [database[1] for database in flow["databases"]]
+    counts = [sum(1 for value in origin.values() if value[0] == label) for label in labels]
+    print(f"\nHold buffers in the database: {len(final_names)} ("
+          + ", ".join(f"{label} {count}" for label, count in zip(labels, counts)) + ")")
 
-    # Each buffer goes to the mode of its repair step and to the corner where the path it serves
-    # has the lower slack without the hold buffers. Global route buffers, whose two steps share one
-    # database, go to the mode where that slack is lower.
+    # Each buffer goes to a mode its repair step timed and to the corner where the path it serves
+    # has the lower slack without the hold buffers. Where a step timed both modes in one database,
+    # the buffer goes to the mode where that slack is lower. A buffer on no path in those modes
+    # and corners is placed in the others, and its cause says so.
     groups = defaultdict(list)
     unplaced = []
+    outside = 0
     for buffer in sorted(final_names):
-        if buffer in tree_names:
-            step, modes = "tree", ["func"]
-        elif buffer in shift_names:
-            step, modes = "tree", ["shift"]
-        else:
-            step, modes = "global route", list(MODES)
-        options = [(path["slack"] - path["removed"], mode, corner, path)
-                   for mode in modes for corner in CORNERS
-                   for path in [dumps[(mode, corner)][1].get(buffer)] if path]
+        label, step, modes, corners = origin[buffer]
+        options = []
+        for allowed_modes, allowed_corners in ((modes, corners), (MODES, CORNERS)):
+            options = [(path["slack"] - path["removed"], mode, corner, path)
+                       for mode in allowed_modes for corner in allowed_corners
+                       for path in [dumps[(mode, corner)]["worst"].get(buffer)] if path]
+            if options:
+                break
         if not options:
-            unplaced.append(buffer)
+            unplaced.append((buffer, step))
             continue
         without, mode, corner, path = min(options, key=lambda option: option[0])
-        registers = dumps[(mode, corner)][0]
-        need = {other: min([dumps[(other, side)][1][buffer]["slack"] - dumps[(other, side)][1][buffer]["removed"]
-                            for side in CORNERS if buffer in dumps[(other, side)][1]], default=None)
+        base = cause(mode, path, dumps[(mode, corner)]["registers"] if mode == "func" else func_registers)
+        reason = base if mode in modes else f"{base} (no {' or '.join(modes)} path)"
+        outside += mode not in modes
+        need = {other: min([dumps[(other, side)]["worst"][buffer]["slack"]
+                            - dumps[(other, side)]["worst"][buffer]["removed"]
+                            for side in CORNERS if buffer in dumps[(other, side)]["worst"]], default=None)
                 for other in MODES}
-        key = (mode, corner, pair(mode, path, func_registers),
-               cause(mode, path, registers if mode == "func" else func_registers))
-        groups[key].append(dict(buffer=buffer, step=step, without=without, path=path, need=need,
-                                served=dumps[(mode, corner)][2][buffer]))
+        key = (mode, corner, pair(mode, path, func_registers), reason)
+        groups[key].append(dict(buffer=buffer, step=step, modes=modes, base=base, without=without, path=path,
+                                need=need, served=dumps[(mode, corner)]["served"][buffer]))
 
     rows = []
     for key, members in sorted(groups.items(), key=lambda item: -len(item[1])):
@@ -185,21 +327,62 @@ def main():
     print(table(rows, ["mode", "corner", "pair", "cause", "buffers", "paths", "chain",
                        "min_without", "median_without", "margin_only", "median_now"]))
     print("Each buffer counts once, under the worst hold path through it at the corner where that path")
-    print("has the lower slack without hold buffers. paths counts the distinct start and end pins of those")
-    print("paths, chain is the median number of hold buffers on them, without is the slack less the delay")
-    print("of every hold buffer on the path (its cell and the wire into it), and now is the slack as routed.")
-    print("margin_only counts the buffers whose path keeps a slack of 0 ps or more without hold buffers,")
-    print("which the repair's 20 ps margin at flow parasitics put in.")
+    print("has the lower slack without hold buffers, among the modes and corners that its repair step")
+    print("timed. paths counts the distinct start and end pins of those paths, chain is the median number")
+    print("of hold buffers on them, without is the slack less the delay of every hold buffer on the path")
+    print("(its cell and the wire into it), and now is the slack as routed.")
+    print("margin_only counts the buffers whose path keeps a slack of 0 ps or more without hold buffers.")
+    print("The repair put those in for its hold margin (see the step table) or at parasitics other than")
+    print("the routed ones.")
     print("In the shift mode the pair names the functional trees of the two registers.")
+    if outside:
+        print(f"{outside} buffers are on no path of the modes that their repair step timed, under the present")
+        print("constraints. They are placed in the other mode, and their cause names the step's modes.")
 
+    steps_in_order = list(dict.fromkeys(database[2] for database in flow["databases"]))
+    order = {step: index for index, step in enumerate(steps_in_order)}
     totals = defaultdict(int)
     for (mode, corner, clocks, reason), members in groups.items():
         for member in members:
             totals[(member["step"], mode, reason)] += 1
     print("\nHold buffers by repair step and cause")
     print(table([[step, mode, reason, count] for (step, mode, reason), count
-                 in sorted(totals.items(), key=lambda item: (item[0][0] != "tree", item[0][1], -item[1]))],
+                 in sorted(totals.items(), key=lambda item: (order[item[0][0]], item[0][1], -item[1]))],
                 ["step", "mode", "cause", "buffers"]))
+
+    # Release plan classes, buffers on no timed path under other
+    classes = defaultdict(lambda: defaultdict(int))
+    others = defaultdict(int)
+    moved_hops = 0
+    for (mode, corner, clocks, reason), members in groups.items():
+        for member in members:
+            group = plan_class(mode, member["base"], member["modes"])
+            classes[group][member["step"]] += 1
+            moved_hops += group == CLASSES[0] and mode not in member["modes"]
+            if group == "other":
+                others[(mode, reason)] += 1
+    for buffer, step in unplaced:
+        classes["other"][step] += 1
+        others[("-", "no timed hold path")] += 1
+    rows = [[group] + [classes[group][step] for step in steps_in_order] + [sum(classes[group].values())]
+            for group in CLASSES]
+    total = sum(row[-1] for row in rows)
+    rows.append(["total"] + [sum(classes[group][step] for group in CLASSES) for step in steps_in_order] + [total])
+    print("\nHold buffers by class of the release plan")
+    print(table(rows, ["class"] + steps_in_order + ["buffers"]))
+    if others:
+        print("Other causes: " + ", ".join(f"{reason} ({mode}) {count}"
+                                           for (mode, reason), count in sorted(others.items())))
+    if moved_hops:
+        print(f"{moved_hops} buffers that a functional step put on scan hops count as scan hops Q to SI,")
+        print("functional, though only the shift mode times them now.")
+    expected = {"hold_names_6_final.txt": len(final_names)}
+    expected.update({f"hold_buffers_{mode}_{corner}.txt": dumps[(mode, corner)]["count"]
+                     for mode in MODES for corner in CORNERS})
+    wrong = [f"{file} {count}" for file, count in expected.items() if count != total]
+    if wrong:
+        fail(f"the classes hold {total} buffers, but the final database holds a different number ("
+             + ", ".join(wrong) + ")")
 
     # Which mode needs each buffer: a slack below 0 ps without hold buffers at either corner
     needs = defaultdict(int)
@@ -210,6 +393,10 @@ def main():
     print("\nModes in which the path through a buffer fails hold without hold buffers (either corner)")
     print(table([[wanted, "SI" if scan else "other", count] for (wanted, scan), count in sorted(needs.items())],
                 ["fails in", "end pin", "buffers"]))
+    print("Functional hold paths with hold buffers that end at an SI pin: "
+          + ", ".join(f"{dumps[('func', corner)]['scan_ends']} at the {corner} corner" for corner in CORNERS))
+    if not any(dumps[("func", corner)]["scan_ends"] for corner in CORNERS):
+        print("The functional constraints set a false path to the SI pins, so none are expected.")
 
     # Mean early clock arrival of each functional tree's registers, dividers and macros left out
     print("\nMean early clock arrival of the registers of each tree (ps)")
@@ -217,17 +404,18 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             arrivals = defaultdict(list)
-            for name, (clock, master, arrival) in dumps[(mode, corner)][0].items():
-                if master.startswith("fake") or "_div" in name or abs(arrival) > 1e6:
+            for register, (clock, master, arrival) in dumps[(mode, corner)]["registers"].items():
+                if master.startswith("fake") or "_div" in register or abs(arrival) > 1e6:
                     continue
-                arrivals[func_registers.get(name, (clock,))[0]].append(arrival)
+                arrivals[func_registers.get(register, (clock,))[0]].append(arrival)
             rows.append([mode, corner] + [f"{statistics.mean(arrivals[clock]):.1f}" if arrivals[clock] else "-"
                                           for clock in ("clk_f", "clk_h", "clk_q")])
     print(table(rows, ["mode", "corner", "clk_f", "clk_h", "clk_q"]))
 
     shared = sum(1 for members in groups.values() for member in members if member["served"] > 1)
     print(f"\nBuffers on the worst hold path of more than one endpoint: {shared}")
-    print(f"Buffers on no timed hold path: {len(unplaced)}" + (f" ({', '.join(unplaced[:10])})" if unplaced else ""))
+    print(f"Buffers on no timed hold path: {len(unplaced)}"
+          + (f" ({', '.join(buffer for buffer, step in unplaced[:10])})" if unplaced else ""))
 
 
 if __name__ == "__main__":

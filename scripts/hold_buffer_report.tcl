@@ -74,6 +74,7 @@ if { $mode == "shift" } {
   set_case_analysis 0 [get_pins u_lms_update.u_clock_gate.u_cell/SE]
 }
 puts $report "# $mode mode, $corner corner, hold (early) paths"
+puts $report "# constraints $::env(SDC)"
 
 # Clock, cell and early clock arrival of every register, so that a shift mode path can be placed
 # on its functional tree

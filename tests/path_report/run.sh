@@ -4,7 +4,9 @@
 # Seen to fail with ODB pointing at a file that is not there ("FAIL: the database ... or its
 # parasitics ... are not there", exit status 1). scripts/hold_buffer_report.py was seen to fail on
 # a copy of the flow logs with the tree step's hold repair lines cut out ("FAIL: .../4_1_cts.log
-# has no hold repair", exit status 1).
+# has no hold repair", exit status 1). The run was seen to fail before its first session with
+# FLOW_LOGS at a copy of the release 1.1 logs that also holds 5_5_hold_func_slow.log ("FAIL: the
+# logs in ... match neither flow: ...", exit status 1).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,6 +17,8 @@ logs=$(realpath -m "${FLOW_LOGS:-$root/build/vashka_src/logs/asap7/vashka_src/ba
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
 openroad="${OPENROAD:-openroad}"
 time_limit="${PATH_REPORT_TIMEOUT:-900}"
+# Another release's constraints, for a baseline on its own database
+constraints=$(realpath -m "${PATH_REPORT_SDC_DIR:-$root/constraints}")
 mkdir -p "$out"
 
 for tool in "$openroad" timeout make python3; do
@@ -28,6 +32,13 @@ if [ ! -f "$odb" ] || [ ! -f "$spef" ]; then
   echo "FAIL: the database $odb or its parasitics $spef are not there"
   exit 1
 fi
+
+# Flow of the log folder, and the databases whose hold buffer names its report needs
+databases=$(python3 "$root/scripts/hold_buffer_report.py" --logs "$logs" --databases) || {
+  echo "$databases"
+  exit 1
+}
+echo "hold buffer names from: $databases"
 
 # Liberty of each corner, as the flow's configuration lists it
 declare -A libs
@@ -49,7 +60,7 @@ session() {
   local script=$1 mode=$2 corner=$3 report=$4
   local log="${report%.*}.log" status=0 start=$SECONDS
   rm -f "$report"
-  timeout "$time_limit" env ODB="$odb" SPEF="$spef" SDC="$root/constraints/vashka_src_$mode.sdc" \
+  timeout "$time_limit" env ODB="$odb" SPEF="$spef" SDC="$constraints/vashka_src_$mode.sdc" \
     MODE="$mode" CORNER="$corner" LIB_FILES="${libs[$corner]}" REPORT="$report" \
     "$openroad" -threads 2 -no_init -no_splash -exit "$root/scripts/$script" > "$log" 2>&1 \
     || status=$?
@@ -74,7 +85,7 @@ for mode in func shift; do
 done
 
 # Hold buffers of the database after each repair step, by name
-for step in 4_1_cts 4_2_shift_hold 6_final; do
+for step in $databases; do
   names="$out/hold_names_$step.txt"
   database="$(dirname "$odb")/$step.odb"
   [ "$step" = 6_final ] && database=$odb
