@@ -26,6 +26,7 @@ help:
 	@echo "  make scan-shift-sim   flush every scan chain of the routed netlist"
 	@echo "  make clock-sim-netlist  the clock and reset bench on the routed netlist"
 	@echo "  make mutant-proof     equivalence proofs of the mutants that survive the bench"
+	@echo "  make si-proof         proof that no SI pin reaches the design in functional mode"
 	@echo "  make clock-report     insertion delay, skew and crossing alignment of the routed layout"
 	@echo "  make path-report      worst path of each group and the hold buffers of the routed layout"
 	@echo "  make power-report     workload power by class, from sign-off's power table and the routed layout"
@@ -178,6 +179,12 @@ xprop-sim:
 mutant-proof:
 	bash tests/mutant_proof/run.sh
 
+# With scan_en and test_mode at 0, no SI pin of the routed netlist reaches a register, macro input
+# or output port. This backs the false path to the SI pins in the functional constraints.
+.PHONY: si-proof
+si-proof:
+	FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) bash tests/si_proof/run.sh
+
 .PHONY: loop-latency
 loop-latency:
 	FLOW_HOME=$(FLOW_HOME) bash tests/loop_latency/run.sh
@@ -270,16 +277,18 @@ signoff: views
 	exit $$status
 
 # The project's own checks, beside sign-off's: clock alignment, unknown control outputs, the
-# weight loop latency, the scan chains, the Vt mix, the clock trees of the final layout and the
-# read-back and repeat of the views
+# weight loop latency, the SI proof, the scan chains, the Vt mix, the clock trees of the final
+# layout, the power split of sign-off's power table and the read-back and repeat of the views.
+# The power split reads the sign-off run of make signoff.
 .PHONY: own-checks
 own-checks:
 	status=0; \
-	for check in clock-sim clock-sim-netlist xprop-sim loop-latency mutant-proof scan-shift-sim; do \
+	for check in clock-sim clock-sim-netlist xprop-sim loop-latency mutant-proof si-proof scan-shift-sim; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory vt-mix ODB=$(FLOW_RESULTS)/6_final.odb || { echo "own check vt-mix failed"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report || { echo "own check clock-report failed"; status=1; }; \
+	$(MAKE) --no-print-directory power-report || { echo "own check power-report failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-check || { echo "own check views-check failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-repeat || { echo "own check views-repeat failed"; status=1; }; \
 	exit $$status
