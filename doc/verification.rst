@@ -166,6 +166,19 @@ Target                     Check                    How it was seen to fail
                            mutants                  end in a counterexample (``--self-test``); the plain
                                                     run with the first of them and a 5 s time limit
                                                     each exit with status 1
+``make si-proof``          no SI pin reaches the    the release 1.1 netlist with the SE pin of one
+                           design with ``scan_en``  scan flop moved to a tie-high net ends in "FAIL:
+                           and ``test_mode`` at 0   1 of 82550 $equiv cells unproven" (``run.sh``
+                                                    runs this as its self-test), and a 30 s limit
+                                                    gives a time-out FAIL
+``make power-report``      workload power by class  sign-off's power table with one row removed and
+                           from sign-off's power    its report cut in half each fail (``run.sh``
+                           table                    self-test), and a report whose total is 0.02 mW
+                                                    off fails the sum check
+``make path-report``       worst paths and hold     a database that is not there, the tree step's
+                           buffers by class         hold repair cut from the release 1.1 logs, and a
+                                                    log folder that matches neither flow each end in
+                                                    FAIL with exit status 1
 ``make views-check``       hand-off views read back four copies of the views, each with one defect (the
                            in OpenSTA, OpenROAD and arcs of ``env_i[0]`` removed from the slow model, the
                            KLayout                  output delay of ``cancel_valid`` removed from the
@@ -317,6 +330,40 @@ shift mode fails with a span of 142.4 ps at SS and 87.9 ps at FF.
 ``bash tests/clock_report/run.sh --self-test`` shows that loosened limits pass and that
 tightened limits (in both modes), a missing database, limits set outside the self-test and a
 time-out all fail. It passed its seven expectations on run R9.
+
+SI pins in the functional mode
+==============================
+
+The kit's hold and setup checks on a scan flop's SI pin do not depend on SE, so case analysis on
+``scan_en`` leaves them in the functional mode, where every bare scan hop would take a hold
+buffer. The functional constraints therefore set a false path to the SI pins, and ``make
+si-proof`` backs it. It writes two copies of the routed netlist with ``scan_en`` and
+``test_mode`` tied to 0 and, in the second, cuts every SI pin to a free input of its own. Yosys
+then proves that every register's next state, every input of the 20 macros and the clock gate
+and every output bit are equal in both copies, with the cells' Liberty functions (slow-corner
+libraries) and the macros and clock gate as black boxes. A coverage pass fails the check unless
+every such point was compared. Clock edges are not modelled, so clock nets are compared as plain
+logic. The proof holds from any common state, so it says nothing about reset, and nothing with
+``scan_en`` free. On the release 1.1 netlist all 5,797 SI pins were cut and all 82,550 compared
+points were proven, covering 5,816 registers, 46 output bits and 2,607 macro and clock-gate input
+bits, in about four minutes. Sign-off's own equivalence compares the routed netlist with the
+synthesized one, register by register, with ``scan_en`` held at 0 as the inserted scan's entry
+lists it. The synthesized netlist has no SI connection, so that check implies the same property,
+but we do not rely on it here.
+
+Hold and power reports
+======================
+
+``make path-report`` gives the worst path of each group and every hold buffer of the final
+database under the worst hold path through it, by mode, corner, clock pair and cause, and it sums
+them into the six classes of the release plan (scan hops, short paths within one clock, crossings,
+the shift mode, SRAM inputs and input ports). It reads the repair steps from the flow's logs and
+tells release 1.1's flow from the present one by which logs exist. ``PATH_REPORT_SDC_DIR`` gives
+another release's constraints, so that a baseline is read on its own database with its own
+constraints. ``make power-report`` splits sign-off's workload power table (TT) into clock trees,
+registers, combinational logic and macros, each with internal, switching and leakage power, and
+the macros' Liberty energy from their stated figures. Its total must equal sign-off's within
+0.01 mW, and every instance must fall in exactly one class.
 
 Results on the routed layout
 ============================

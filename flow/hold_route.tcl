@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
+file delete -force $::env(HOLD_DRC_REPORT)
 read_db $::env(HOLD_ODB_IN)
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
@@ -48,6 +49,14 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+# Pin access of every instance again, as in the clock ECO, in the first round. Without it R11's
+# router stopped on an SE pin beside a new buffer (DRT-1231), restarted from its unfinished wiring
+# and ended with 118 shorts on M2 after 64 iterations. The pass reroutes the whole design, so a
+# second round measures again and routes its few buffers without it.
+if { $::env(HOLD_PIN_ACCESS) } {
+  pin_access
+}
+
 # Routing of the nets that the buffers split
 set touched {}
 foreach inst $movable {
@@ -66,7 +75,7 @@ global_route -end_incremental
 if { $movable != {} } {
   # As in the clock ECO, an unreachable pin costs its net's wires and a restart
   for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_route_drc.rpt \
+    if { ![catch { detailed_route -output_drc $::env(HOLD_DRC_REPORT) \
                      -verbose 1 } message] } {
       break
     }
@@ -83,6 +92,15 @@ if { $movable != {} } {
         odb::dbWire_destroy [[$iterm getNet] getWire]
       }
     }
+  }
+}
+# A routing that ends with violations stops the flow here
+if { [file exists $::env(HOLD_DRC_REPORT)] } {
+  set report [open $::env(HOLD_DRC_REPORT)]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if { $violations > 0 } {
+    error "detailed routing after the hold repair left $violations violations"
   }
 }
 filler_placement $::env(FILL_CELLS)

@@ -38,10 +38,14 @@ FLOWS = {
         repairs=[
             ("before routing", "func", "fast", "5_1_hold_func_fast.log"),
             ("before routing", "shift", "fast", "5_1_hold_shift_fast.log"),
-            ("last repair", "shift", "fast", "5_5_hold_shift_fast.log"),
-            ("last repair", "shift", "slow", "5_5_hold_shift_slow.log"),
-            ("last repair", "func", "fast", "5_5_hold_func_fast.log"),
-            ("last repair", "func", "slow", "5_5_hold_func_slow.log"),
+            ("last repair 1", "shift", "fast", "5_5_hold_1_shift_fast.log"),
+            ("last repair 1", "shift", "slow", "5_5_hold_1_shift_slow.log"),
+            ("last repair 1", "func", "fast", "5_5_hold_1_func_fast.log"),
+            ("last repair 1", "func", "slow", "5_5_hold_1_func_slow.log"),
+            ("last repair 2", "shift", "fast", "5_5_hold_2_shift_fast.log"),
+            ("last repair 2", "shift", "slow", "5_5_hold_2_shift_slow.log"),
+            ("last repair 2", "func", "fast", "5_5_hold_2_func_fast.log"),
+            ("last repair 2", "func", "slow", "5_5_hold_2_func_slow.log"),
         ],
         no_repair=["4_1_cts.log", "5_1_grt.log", "5_4_clock_eco_round_1.log"],
         databases=[
