@@ -243,7 +243,8 @@ def liberty(work, out, corner, sdc_copy):
         " */",
     ]
     for name, pin_group in pins.items():
-        if name in ("clk_f", "scan_clk", "test_mode", "scan_en"):
+        # scan_in reaches only SI pins, whose checks the functional constraints drop
+        if name in ("clk_f", "scan_clk", "test_mode", "scan_en") or name.startswith("scan_in"):
             continue
         if not any(timing_key(group)[0] == "clk_f" for group in pin_group.groups(r"timing\s*\(")):
             raise ViewError(f"{corner}: port {name} has no arc against clk_f")

@@ -33,7 +33,8 @@ if { "min clock tree path" ni $tree_roles || "max clock tree path" ni $tree_role
 }
 
 # Arcs against clk_f
-# test_mode, scan_en and scan_clk are held at 0 in the functional mode and have no arcs.
+# test_mode, scan_en and scan_clk are held at 0 in the functional mode and have no arcs, and
+# scan_in reaches only SI pins, whose checks the functional constraints drop.
 set exempt {clk_f scan_clk test_mode scan_en}
 set checked 0
 set inputs {}
@@ -44,7 +45,7 @@ foreach line [split [string trim [read $fd]] "\n"] {
     fail "the model has no port $name"
     continue
   }
-  if { $name in $exempt } {
+  if { $name in $exempt || [string match scan_in* $name] } {
     continue
   }
   set roles {}
@@ -62,7 +63,7 @@ foreach line [split [string trim [read $fd]] "\n"] {
   incr checked
 }
 close $fd
-puts "info: $checked ports with arcs against clk_f checked, exempt: $exempt"
+puts "info: $checked ports with arcs against clk_f checked, exempt: $exempt scan_in*"
 
 # Timing through the model
 # The clock is propagated, as at chip level after the tree. With an ideal clock OpenSTA takes the
