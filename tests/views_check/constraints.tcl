@@ -33,9 +33,10 @@ if { $::env(MODE) == "shift" } {
   set_case_analysis 0 [get_pins u_lms_update.u_clock_gate.u_cell/SE]
 }
 
-# Ports held by case analysis and the clock of the other mode are not timed.
+# Ports held by case analysis and the clock of the other mode are not timed, and in the
+# functional mode scan_in reaches only SI pins, whose checks the constraints drop.
 set exempt [dict get {
-  func  {clk_f scan_clk test_mode scan_en}
+  func  {clk_f scan_clk test_mode scan_en scan_in*}
   shift {scan_clk clk_f test_mode scan_en}
 } $::env(MODE)]
 set clocks [lmap clock [all_clocks] { get_name $clock }]
@@ -47,7 +48,13 @@ foreach clock [dict get {func {clk_f clk_h clk_q} shift {scan_clk}} $::env(MODE)
 }
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if { $name in $exempt } {
+  set held 0
+  foreach pattern $exempt {
+    if { [string match $pattern $name] } {
+      set held 1
+    }
+  }
+  if { $held } {
     continue
   }
   set slack [get_property $port slack_max]
