@@ -62,12 +62,15 @@ on-chip variation derate and no clock uncertainty, which the chip applies itself
 
 Every arc refers to the rising edge of ``clk_f``: setup and hold arcs on the inputs and
 clock-to-output arcs on the outputs. ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0 in
-the functional mode and have no arcs. ``write_timing_model`` only makes arcs against clocks that
-are defined on a port, so the ports that the block times on ``clk_h`` or ``clk_q`` got none at
-first. The model is therefore written twice, the second time with ``clk_h`` and ``clk_q`` also
-defined on the ``clk_f`` pin, and the arcs of both are merged. Where both models have an arc, the
-script requires them to agree. The arcs of a port on ``clk_q`` count from the ``clk_f`` edge at
-which ``clk_q`` rises (see `Divided clocks and the sync pulse`_).
+the functional mode and have no arcs. In the release 1.2 flow ``scan_in`` has none either, because
+it reaches only SI pins, whose checks its functional constraints drop, and its timing is then in
+the shift mode's SDC. The committed views are release 1.1's, which still give ``scan_in`` its arcs.
+``write_timing_model`` only makes arcs against clocks that are defined on a port, so the ports that
+the block times on ``clk_h`` or ``clk_q`` got none at first. The model is therefore written twice,
+the second time with ``clk_h`` and ``clk_q`` also defined on the ``clk_f`` pin, and the arcs of
+both are merged. Where both models have an arc, the script requires them to agree. The arcs of a
+port on ``clk_q`` count from the ``clk_f`` edge at which ``clk_q`` rises (see `Divided clocks and
+the sync pulse`_).
 
 The ``clk_f`` pin carries the tool's min and max clock tree path arcs, which span every ``clk_f``
 sink including the divider registers near the pin. The insertion delay of ``clk_h`` and ``clk_q``, which are made inside, cannot be given as an
@@ -91,7 +94,12 @@ The two SDC files are the constraints that the block is signed off with, as Open
 the final database. Every value is resolved to a number, and nothing is sourced from the build
 machine. They define ``clk_f`` on its pin, ``clk_h`` and ``clk_q`` as generated clocks on the
 outputs of their test multiplexers, and ``scan_clk`` in the shift mode, with the port budgets of
-the interface description, the derates, the case analysis and the reset exceptions.
+the interface description, the derates, the case analysis and the reset exceptions. From release
+1.2 on, the functional file also sets a false path to the SI pin of every scan flop, because the
+kit's SI checks do not depend on SE (the committed files, release 1.1's, do not). With ``scan_en``
+at 0 no SI pin reaches a register, which ``make si-proof`` proves on the routed netlist, and the
+shift file times every SI pin. A chip that times the block flat must keep that exception, or it
+will see a hold check on every scan hop in the functional mode.
 
 A port delay counts from the clock arrival at the register named by ``-reference_pin``. This is
 the register nearest the mean arrival of its clock, chosen with both corners loaded, so the same

@@ -377,6 +377,10 @@ at SS it failed on one figure: four register-file clock pins led their registers
 52.0 ps, against 30 to 50 ps. R10c, R10b with the pin trim, passes every own check, the clock
 report in both modes at both corners included (run record R10).
 
+The release 1.2 flow has no passing build yet. On R11c, R11's first-round database finished by
+hand, the clock report passes in both modes at both corners, ``make si-proof`` passed on R11a's
+netlist, and sign-off fails on 38 unrouted buffer nets (run record R11).
+
 Weaknesses we know of
 =====================
 
@@ -406,6 +410,29 @@ Weaknesses we know of
   how the trees line up and are not hold slacks, which sign-off's timing gives. The weight
   banks' lead is a mean over the ``clk_f`` and ``clk_q`` registers that feed them, and the
   macros are judged by their lead alone, not as crossing pairs.
+- The SI proof's self-test tries one fault, an SE pin on a tie-high net. An SE pin driven from a
+  functional signal was tried only on small hand-made netlists. Scan flops are found by the
+  ``SDFH`` and ``SDFL`` cell names, and the proof says nothing with ``scan_en`` free. For the
+  clock gate, whose SE is ``test_mode``, it shows only that its inputs match.
+- The power report takes the power table of sign-off's last run as it is, and its classes come
+  from a trace on the slow-corner Liberty (the same cells and arcs as at TT). The dividers' data
+  cones are taken whole, so a few shared drivers (about 0.05 mW) count as clock trees, the test
+  multiplexers' select inverters count as logic, and the clock gate, delay cells and trim cells
+  are told apart by name.
+- The power recovery only swaps SLVT data-path cells to LVT. Downsizing was not done, because a
+  smaller cell changes the footprint, and after the last hold repair that would need another
+  placement and routing round. Cells are ranked by their slack before any swap, and a pass that
+  leaves the worst path under 10 ps is taken back whole, so some cells with slack stay SLVT.
+- The margin of the hold repair at global route (5 ps) was measured on run R10's databases. R11
+  measured 6.7 ps on its own, so a few paths that fail by 5 to 7 ps at global route were left to
+  the last repair.
+- The first round of the last hold repair reroutes the whole design, as the clock trim does,
+  because the router must find pin access for every instance again. The windows and the skew
+  that the trim set are therefore judged again by the clock report on the final database, and
+  the pin trim measures the macro lead after it.
+- The last hold repair's routing left 38 output nets of its buffers unrouted in R11c (and the
+  same nets in R11a), while the router reported no violation. Nothing in the flow checks that
+  every new net has wires; sign-off's routing and LVS checks found them (run record R11).
 - ``rsp_data`` is compared while ``rsp_valid`` is low only in the reset cases.
 - TAPS = 3 is legal, but every run uses four taps.
 - The timing of words from the envelope sender around a resync is left to the sender

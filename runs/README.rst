@@ -7,7 +7,8 @@ kept in signoff.csv, written by the sign-off command with --record. Setup figure
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
-are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c sign-off's figures;
+are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
+sign-off's figures, R11a sign-off's timing alone and R11 the flow's own figures;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -39,6 +40,14 @@ R10c  pin trim by threshold      GDS, sign-off,    70,922       71,516        9,
       voltage after routing      release 1.1                    81,731 final
 R10   clean rebuild of R10b's    GDS, sign-off,    70,922       71,516        9,982       +15.7      0.0        +8.0 (FF)     0             0
       inputs, then the pin trim  release run                    81,731 final
+R11a  SI false path, hold at     GDS, 118 shorts,  70,922       71,516        not kept    +17.0      0.0        -2.1 (FF,     0             118
+      its cause, power swap      views stopped                  74,292 final                                    shift)
+R11   last repair in two         last repair,      70,922       71,516        not run     not run    not run    +2.9 (FF,     0             not run
+      rounds, views fixed        second round                   73,261 after                                    flow, first
+                                 routing                        first round                                     round)
+R11c  R11's first round,         GDS, sign-off,    70,922       71,516        9,440       +14.6      0.0        +0.9 (FF)     0             0, 38 open
+      finished by hand           routing and LVS                                                                                            nets
+                                 fail
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
@@ -47,3 +56,6 @@ the RTL pass before the new hook was ready. The cell area of R4 includes filler.
 R10a to R10c were built in one reused build folder, from the stage that changed. R10 is the clean
 rebuild of R10b's flow inputs, which then took the pin trim in its own folder and came out as
 R10c (run record R10).
+R11a, R11b and R11 were each built from a clean checkout into an empty build folder. R11b was
+stopped during placement and is not in the table (run record R11). R11's cell count leaves out
+taps and fill, a count that gives 80,700 for R10c against sign-off's 81,731.
