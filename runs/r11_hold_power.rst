@@ -152,13 +152,13 @@ committed flow and not a release candidate. It was not a clean one:
 Thirty-eight output nets of the last repair's buffers have no routing to their loads, although the
 router ended its first round with no violation. R11a's sign-off timing run named the same nets
 (``net8257``, ``net8279``, ``net8326``) as lacking parasitics, so the fault is in both routings of
-the last repair and not in the pin access pass. The likely cause is that the buffers of the
-earlier sessions are handed to the incremental global routing by setting each one on its own
-place again. Where legalisation then leaves a buffer where it was, no move is seen, its new net
-gets no route guide, and the detailed router does not route it. The fix to try is a real move
-and back for each buffer, or naming those nets to the router, and a check that every new net has
-wires before the stage ends. Release 1.1's last repairs added no buffer in an earlier session,
-so they never showed it. The rebuilt and record checks fail because the committed views and
+the last repair and not in the pin access pass. The cause is not found yet. The buffers are
+handed to the incremental global routing by setting each one on its own place again, which sees
+no move where legalisation leaves a buffer in place (151 of the 702), but the five drivers named
+above were all moved by legalisation, so that is not the whole story. The next step is a check
+that every net of the new buffers has wires reaching all its pins before the stage ends, so that
+the flow stops on it, and then the cause. Release 1.1's last repair added no buffer, so it
+never showed this. The rebuilt and record checks fail because the committed views and
 record are release 1.1's.
 
 The rest of R11c, with those nets unrouted and so only indicative: setup +14.6 ps at SS, hold
