@@ -7,11 +7,9 @@ read_db $::env(HOLD_ODB_IN)
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock M5-$::env(MAX_ROUTING_LAYER)
-remove_fillers
-global_route -start_incremental
+source [file join [file dirname [info script]] route_check.tcl]
 
 # New buffers
-# Each one is set on its own place again, which hands its nets to the incremental global routing.
 set names [open $::env(HOLD_NEW_CELLS)]
 set movable {}
 set new [dict create]
@@ -23,12 +21,37 @@ foreach name [split [string trim [read $names]] "\n"] {
   if { $inst == "NULL" } {
     error "hold buffer $name is not in the database"
   }
-  $inst setLocation {*}[$inst getLocation]
   lappend movable $inst
   dict set new $name 1
 }
 close $names
 utl::info FLW 997 "[llength $movable] hold buffers to place and route"
+
+# The incremental global routing routes a changed net again only where one of its pins has left
+# its routing cell since the session began. The nets that the repair sessions made have no route
+# yet, so a buffer that legalisation kept in its own routing cell left its output net with neither
+# guides nor wires: 38 open nets in run R11c. Each buffer therefore enters the session 20 um
+# towards the core's middle and is set back on its own place once the session has begun, so that
+# all its nets count as changed. On R11's first-round database, the same routing without this
+# step left 35 loaded nets with neither guide nor wire, and with it none (run record R11).
+set core [$block getCoreArea]
+set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set shift [expr { 20 * [$block getDbUnitsPerMicron] }]
+set home [dict create]
+foreach inst $movable {
+  lassign [$inst getLocation] x y
+  dict set home [$inst getName] [list $x $y]
+  if { $x < $middle } {
+    $inst setLocation [expr { $x + $shift }] $y
+  } else {
+    $inst setLocation [expr { $x - $shift }] $y
+  }
+}
+remove_fillers
+global_route -start_incremental
+foreach inst $movable {
+  $inst setLocation {*}[dict get $home [$inst getName]]
+}
 
 # Legal placement of the new buffers only, one free site beside each
 set locked {}
@@ -49,13 +72,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Pin access of every instance again, as in the clock ECO, in the first round. Without it R11's
-# router stopped on an SE pin beside a new buffer (DRT-1231), restarted from its unfinished wiring
-# and ended with 118 shorts on M2 after 64 iterations. The pass reroutes the whole design, so a
-# second round measures again and routes its few buffers without it.
-if { $::env(HOLD_PIN_ACCESS) } {
-  pin_access
-}
+# Pin access of every instance again, as in the clock ECO, in both rounds. Without it the router
+# stopped on an SE pin beside a new buffer (DRT-1231): R11a restarted from its unfinished wiring
+# and ended with 118 shorts on M2, and R11's second round with 61 violations. The pass reroutes
+# the whole design; with it, R11's first round routed 702 buffers in 31 minutes with no violation,
+# and without it the second round took 35 minutes for 52.
+pin_access
 
 # Routing of the nets that the buffers split
 set touched {}
@@ -72,6 +94,8 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
+# Every loaded signal net has wires or guides before detailed routing
+route_check_nets $block guides "after the hold repair's global routing"
 if { $movable != {} } {
   # As in the clock ECO, an unreachable pin costs its net's wires and a restart
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -103,6 +127,8 @@ if { [file exists $::env(HOLD_DRC_REPORT)] } {
     error "detailed routing after the hold repair left $violations violations"
   }
 }
+# Every loaded signal net has wires after detailed routing
+route_check_nets $block wires "after the hold repair's detailed routing"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(HOLD_ODB_OUT)
