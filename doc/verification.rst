@@ -426,13 +426,18 @@ Weaknesses we know of
 - The margin of the hold repair at global route (5 ps) was measured on run R10's databases. R11
   measured 6.7 ps on its own, so a few paths that fail by 5 to 7 ps at global route were left to
   the last repair.
-- The first round of the last hold repair reroutes the whole design, as the clock trim does,
-  because the router must find pin access for every instance again. The windows and the skew
-  that the trim set are therefore judged again by the clock report on the final database, and
-  the pin trim measures the macro lead after it.
-- The last hold repair's routing left 38 output nets of its buffers unrouted in R11c (and the
-  same nets in R11a), while the router reported no violation. Nothing in the flow checks that
-  every new net has wires; sign-off's routing and LVS checks found them (run record R11).
+- Both rounds of the last hold repair reroute the whole design, as the clock trim does, because
+  the router must find pin access for every instance again. The windows and the skew that the
+  trim set are therefore judged again by the clock report on the final database, and the pin
+  trim measures the macro lead after it. The second round's reroute moves hold slack again after
+  its own measurement, which only sign-off's timing judges.
+- The last hold repair's routing checks that every loaded signal net has guides after global
+  routing and wires after detailed routing (``flow/route_check.tcl``). It does not check that
+  the wires reach every pin, which sign-off's routing and LVS checks do. The check names the 38
+  nets that R11c left unrouted on R11's first-round database, and 35 on a rerun of that round's
+  global routing without the move step that now prevents them (run record R11). The move step
+  relies on how the incremental global routing marks a net changed, which was found by trial
+  and not from its documentation.
 - ``rsp_data`` is compared while ``rsp_valid`` is low only in the reset cases.
 - TAPS = 3 is legal, but every run uses four taps.
 - The timing of words from the envelope sender around a resync is left to the sender

@@ -135,8 +135,8 @@ signoff`` ended there, in the hold stage, after 156 minutes, so R11 has no final
 
 The DRT-1231 pin is the same in both builds, and both restarts from unfinished wiring left
 violations that the router could not clear. The first round, with fresh pin access, ended
-without a router violation. The next change is to give the second round fresh pin access too, or to keep new
-buffers off that flop's row ends, and to measure what the second full reroute moves.
+without a router violation, so the second round now takes fresh pin access too (run record
+R12).
 
 To see the rest of the flow on this design, R11's first-round database was finished by hand in
 a side folder as R11c: the power swap, the pin trim and the final stage of the committed flow,
@@ -152,14 +152,23 @@ committed flow and not a release candidate. It was not a clean one:
 Thirty-eight output nets of the last repair's buffers have no routing to their loads, although the
 router ended its first round with no violation. R11a's sign-off timing run named the same nets
 (``net8257``, ``net8279``, ``net8326``) as lacking parasitics, so the fault is in both routings of
-the last repair and not in the pin access pass. The cause is not found yet. The buffers are
-handed to the incremental global routing by setting each one on its own place again, which sees
-no move where legalisation leaves a buffer in place (151 of the 702), but the five drivers named
-above were all moved by legalisation, so that is not the whole story. The next step is a check
-that every net of the new buffers has wires reaching all its pins before the stage ends, so that
-the flow stops on it, and then the cause. Release 1.1's last repair added no buffer, so it
-never showed this. The rebuilt and record checks fail because the committed views and
-record are release 1.1's.
+the last repair and not in the pin access pass. Release 1.1's last repair added no buffer, so it
+never showed this. The rebuilt and record checks fail because the committed views and record
+are release 1.1's.
+
+The cause was found on R11's databases after the build. All 38 nets were made by the functional
+session at FF (109 nets, the third session), and in the routed database they have neither wires
+nor guides, so the detailed router never saw them. The incremental global routing routes a
+changed net again only where one of its pins has left its routing cell since the session began.
+A net made in an earlier session has no route, and where legalisation kept its buffer inside
+its routing cell the net stayed without one. The shift session's nets had guides when routing
+began and were all routed. Rerunning the round's global routing on its input database
+(``5_5_hold_1_func_slow.odb``, four threads) left 35 loaded nets with neither guides nor wires;
+with every buffer moved 20 um off before the incremental session begins and set back after it,
+none. The flow now does that, and stops on any loaded signal net without guides after global
+routing or without wires after detailed routing (``flow/route_check.tcl``). That check named 38
+nets on R11's first-round routed database, 35 on the rerun without the move, and passed on
+R10c's final database (82,619 nets) and on the rerun with the move (75,180 nets).
 
 The rest of R11c, with those nets unrouted and so only indicative: setup +14.6 ps at SS, hold
 +0.9 ps (FF), cell area 9,440 um2 (9,982 in R10c), wire 342,130 um (349,244) and power
