@@ -150,29 +150,29 @@ project's own key for release 1.2).
      - serious
      - With the SI check removed in the functional mode, the hop into a ``clk_q`` scan flop keeps the same skew, data delay and 10 ps uncertainty in the shift mode, so +9 to +13 ps at FF. A shift-mode repair before routing with the same 20 ps margin buffers it again, so about 5,700 buffers would move class instead of going away.
      - The functional SDC drops the checks on the SI pins, with its reason, and ``make si-proof`` proves that no SI pin reaches a register with ``scan_en`` at 0. SI endpoints are left out of the repair at global route in both modes and are repaired only in the last hold repair on the routed database, in the shift mode.
-     - hold buffers by step, run record R11: R10c had 5,733 on scan hops; R11 repairs no SI endpoint before routing, and its last repair added 632 buffers in the shift mode for every shift class together. R11c (the first round finished by hand) has no scan hop buffer in the functional mode and 552 in the shift class. The class split of a clean build's final database is planned, as R11 stopped in the last repair's second round
+     - hold buffers by class on R12's final database (``make path-report``, run record R12): no scan hop buffer in the functional mode (5,733 in R10c); no SI endpoint repaired before routing; the shift class holds 582, 470 of them on scan hops repaired in the last repair. ``make si-proof`` passes on R12's netlist and its self-test fails as it must
    * - RH-2
      - serious
      - The clock trim's own hold repair reads both corners in one session with a 10 ps margin and ``scan_en`` free. A ``clk_f`` to ``clk_q`` pair sized per corner then reads about -45 ps there and takes a chain of 4 to 10 buffers again on every trim run, up to the 2% cap.
      - The clock trim repairs no hold. Hold is repaired at one corner and in one mode per session, at global route and in the last repair after the trim.
-     - R11's clock trim inserted no buffer (run record R11). R11c's crossing class is 221 (812 in R10c). The same on a clean build is planned
+     - R12's clock trim inserted no buffer, and its functional crossing class is 226 (812 in R10c), 182 of them from the last repair's single-corner sessions (run record R12)
    * - RH-3
      - serious
      - A threshold voltage swap on paths with slack picks the divider registers, whose count paths have hundreds of ps of slack. Each ``clk_h`` and ``clk_q`` sink then moves 12 to 15 ps later at SS, past the 70 ps window, and the trim only adds delay.
      - The power recovery swaps only SLVT data-path cells to LVT. Cells with a clock on an output, the test multiplexers, the clock gate, the cells behind the multiplexers' clock inputs back through two register stages (dividers, count and feedback logic, ``scan_clk`` legs) and every register keep their cells. Only the pin trim changes a clock-path cell.
-     - clock report in both modes at both corners: R11a's final database, after a power swap of 8,943 data-path cells and no clock-path cell, passes (run record R11). R11c, R11's first-round database finished by hand, passes too (run record R11). The same on a clean build's final database is planned
+     - clock report in both modes at both corners on R12's final database, after a power swap of 8,937 data-path cells with 1,264 clock-path cells kept: PASS, windows ``clk_h`` 7.7 to 58.0 ps and ``clk_q`` 7.7 to 61.8 ps (run record R12)
    * - RH-4
      - serious
      - Short paths within one clock keep +10.4 to +17.9 ps without a buffer at FF, but any repair before the trim's reroute needs a margin of 12 to 20 ps, since the reroute alone moved one path by 11.6 ps in R9. A measured margin before routing would keep most of the 926 buffers.
      - Paths that hold without a buffer are repaired only in the last hold repair, after the trim. The repair at global route takes only paths that fail by more than routing lifts them (5 ps, measured), up to that figure. The last repair's cap is about twice the count expected from the first clean build.
-     - hold buffers by step, run record R11: 451 at global route and 754 in the last repair, against 8,505 before the trim in R10c. R11c's short-path class is 115 (926 in R10c). The same on a clean build is planned
+     - hold buffers by step and class on R12's final database (run record R12): 451 at global route and 754 in the last repair, against 8,505 before the trim in R10c; the short-path class is 125 (926 in R10c). The movement of each last-repair round is measured there
    * - RH-5
      - minor
      - The plan called all 68.1 mW of the macros their stated figures, but these add to 33.2 mW. The rest is their Liberty clock-pin energy, and the corner of the power figure was not stated.
      - ``make power-report`` splits the workload power at TT, sign-off's corner, into clock trees, registers, logic and macros, with the macros' stated figures apart from their Liberty energy.
-     - power report on R10c and R11c, run record R11 (macros 33.2 mW stated and 34.9 mW Liberty, at TT). The same on a clean build of release 1.2 is planned
+     - power report on R10c (run record R11) and on R12 (run record R12): macros 33.2 mW stated and 34.9 mW Liberty, at TT, in both
    * - RH-6
      - minor
      - A source latency on a generated clock in the SDC, one way to give each corner its own divider delay, makes sign-off's constraints check fail, since sign-off measures that latency.
      - Each corner is repaired in a session of its own, and the SDC sets no source latency on a generated clock.
-     - sign-off's sdc check in the early run (``make early``, in CI) with the SI exception. Neither SDC sets a clock latency
+     - sign-off's sdc check in the early run (``make early``, in CI) and in R12's full run (21 of 21 items), with the SI exception. Neither SDC sets a clock latency

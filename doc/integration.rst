@@ -12,8 +12,10 @@ entering on the south edge. What is seen at every port and in which cycle is in 
 description (Vashka-SRC interface). These notes cover what the chip team receives with the block
 and what it must provide to place, clock, reset, power and test it.
 
-Unless a figure names another run, the figures on this page come from run R10b, the database of
-release 1.1, and the committed views are built from it.
+Unless a figure names another run, the figures on this page come from run R12, the database of
+release 1.2, and the committed views are built from it. Release 1.2 changed no RTL, floorplan,
+pin or scan chain, so the pin positions and chain lengths named for R10b (release 1.1) hold
+for R12.
 
 Hand-off views
 ==============
@@ -64,7 +66,7 @@ Every arc refers to the rising edge of ``clk_f``: setup and hold arcs on the inp
 clock-to-output arcs on the outputs. ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0 in
 the functional mode and have no arcs. In the release 1.2 flow ``scan_in`` has none either, because
 it reaches only SI pins, whose checks its functional constraints drop, and its timing is then in
-the shift mode's SDC. The committed views are release 1.1's, which still give ``scan_in`` its arcs.
+the shift mode's SDC. Release 1.1's views still gave ``scan_in`` its arcs.
 ``write_timing_model`` only makes arcs against clocks that are defined on a port, so the ports that
 the block times on ``clk_h`` or ``clk_q`` got none at first. The model is therefore written twice,
 the second time with ``clk_h`` and ``clk_q`` also defined on the ``clk_f`` pin, and the arcs of
@@ -96,7 +98,7 @@ machine. They define ``clk_f`` on its pin, ``clk_h`` and ``clk_q`` as generated 
 outputs of their test multiplexers, and ``scan_clk`` in the shift mode, with the port budgets of
 the interface description, the derates, the case analysis and the reset exceptions. From release
 1.2 on, the functional file also sets a false path to the SI pin of every scan flop, because the
-kit's SI checks do not depend on SE (the committed files, release 1.1's, do not). With ``scan_en``
+kit's SI checks do not depend on SE (release 1.1's files did not). With ``scan_en``
 at 0 no SI pin reaches a register, which ``make si-proof`` proves on the routed netlist, and the
 shift file times every SI pin. A chip that times the block flat must keep that exception, or it
 will see a hold check on every scan hop in the functional mode.
@@ -153,29 +155,29 @@ multiplexers, whose outputs are the roots of the ``clk_h`` and ``clk_q`` trees, 
 operation the chip provides ``clk_f`` only. In the shift mode all three multiplexers select ``scan_clk``.
 
 Insertion delay from an ideal rising edge at the ``clk_f`` pin to the clock pins of each clock's
-registers, with routed parasitics and without derates (R10b, from the timing model headers and
+registers, with routed parasitics and without derates (R12, from the timing model headers and
 the pin table):
 
 ====== ===================== =====================
 Clock  SS, min to max (ps)   FF, min to max (ps)
 ====== ===================== =====================
-clk_f  267.9 to 304.7        168.1 to 202.0
-clk_h  322.8 to 343.4        196.2 to 213.2
-clk_q  296.1 to 340.0        188.2 to 232.3
+clk_f  266.2 to 304.5        167.1 to 201.9
+clk_h  327.4 to 341.9        197.6 to 212.1
+clk_q  293.8 to 338.0        187.0 to 230.5
 ====== ===================== =====================
 
-With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 245.0 to 319.9 ps
+With the sign-off derates (0.95 early, 1.05 late) the ``clk_f`` registers span 243.4 to 319.7 ps
 at SS. The project's clock report, whose constraints drive the pin with a ``BUFx4_ASAP7_75t_L``,
 gives a few picoseconds more for the latest register. The divided clocks arrive later than
 ``clk_f`` because their path includes the divider register and the test multiplexer. The block
-holds them to within 0 to 70 ps after ``clk_f`` at crossing registers itself (7.8 ps at the
-earliest at FF and 61.9 ps at the latest at SS, clock report of R10b).
+holds them to within 0 to 70 ps after ``clk_f`` at crossing registers itself (7.7 ps at the
+earliest at FF and 61.8 ps at the latest at SS, clock report of R12).
 
 The neighbouring blocks balance their own ``clk_f`` trees to 350 ps, and they trade unretimed
 1 GHz paths with this block. The clock owner must therefore bring ``clk_f`` to this block's pin
 later than to the neighbours' pins, by 350 ps less the block's insertion delay. Balanced on the
-latest ``clk_f`` register at SS, that is 350 - 304.7 = 45.3 ps (R10b, nominal), or 30.1 ps against
-the derated 319.9 ps. At FF the delay to add is the neighbours' FF insertion less 202.0 ps. The
+latest ``clk_f`` register at SS, that is 350 - 304.5 = 45.5 ps (R12, nominal), or 30.3 ps against
+the derated 319.7 ps. At FF the delay to add is the neighbours' FF insertion less 201.9 ps. The
 variation of the added delay is the clock owner's.
 
 Divided clocks and the sync pulse
@@ -260,10 +262,11 @@ The coordinates of every pin are in ``vashka_src.pins`` (R10b layout).
 Power
 =====
 
-The block draws 92.37 mW on the workload at sign-off, of which 68.1 mW are the macros' stated
-figures (sign-off R10b). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
+The block draws 91.60 mW on the workload at sign-off, of which 68.1 mW are the macros (33.2 mW
+their stated figures and 34.9 mW their Liberty clock-pin energy and leakage; sign-off and
+``make power-report``, R12). For the static IR-drop analysis the macros are taken at 3.5 mW per weight
 bank and 1.2 mW per delay-line macro. The static drop inside the block is 1.23% of the supply
-(8.6 mV, sign-off R10b). The limit of 2% per rail is shared with the levels above, because the
+(8.6 mV, sign-off R12). The limit of 2% per rail is shared with the levels above, because the
 drop in the chip grid up to the block's M9 pins adds to the drop inside it, so the chip grid may
 drop at most 0.77% on each rail.
 
@@ -287,17 +290,18 @@ the functional and shift modes are constrained, and the shift-mode budgets are 3
 In the shift mode the divided trees skip their divider, so each of their test multiplexers has
 a short delay line of LVT buffers on its ``scan_clk`` input (two for ``clk_h``, three for
 ``clk_q``). With it the three trees line up under ``scan_clk``: insertion from the ``scan_clk``
-pin is 286.1 to 359.8 ps at SS and 151.9 to 209.0 ps at FF with the sign-off derates, a span of
-73.7 and 57.2 ps over every register and SRAM clock pin (clock report of R10b). The tester's
+pin is 291.1 to 358.0 ps at SS and 154.8 to 207.7 ps at FF with the sign-off derates, a span of
+66.9 and 52.8 ps over every register and SRAM clock pin (clock report of R12). The tester's
 ``scan_clk`` needs no other alignment with the block.
 
 Open items
 ==========
 
-Nothing is pending: release 1.1 passes sign-off's command and every own check on R10c, the
-database of the committed views. R10c is R10b with 16 macro pin cells swapped between
-threshold voltages by the pin trim, so every figure on this page from R10b holds for it, except
-the macro lead (37.9 to 49.6 ps), the ``clk_q`` skew with the macros (68.0 ps at SS) and the
-Liberty headers' ``clk_q`` macro rows, which come from R10c.
+Release 1.2 passes sign-off's command and every own check on R12, the database of the
+committed views. Its hold slack is thinnest on the shift mode's ``scan_in[2]`` path (+0.4 ps at
+SS, sign-off R12), an input port with the specification's 0 ps minimum input delay: the tester's
+scan inputs must not arrive earlier than that. The downsizing of data-path cells that the
+release plan asks for is not done; it would lower the logic's power and change no interface
+figure.
 
 Timing through the SRAM macros rests on their typical-only views, as above.

@@ -377,9 +377,12 @@ at SS it failed on one figure: four register-file clock pins led their registers
 52.0 ps, against 30 to 50 ps. R10c, R10b with the pin trim, passes every own check, the clock
 report in both modes at both corners included (run record R10).
 
-The release 1.2 flow has no passing build yet. On R11c, R11's first-round database finished by
-hand, the clock report passes in both modes at both corners, ``make si-proof`` passed on R11a's
-netlist, and sign-off fails on 38 unrouted buffer nets (run record R11).
+Release 1.2's build, R12, passed every own check in its ``make signoff``: the clock simulations
+on the RTL and the routed netlist, xprop, loop latency, the mutant proofs, the SI proof (5,797
+SI pins cut, 75,163 points proven, its self-test failing as it must), the scan shift of all
+eight chains, the Vt mix, the clock report in both modes at both corners, the power split and
+the read-back and repeat of the views. Sign-off in that command failed only its rebuilt and
+record checks, against release 1.1's committed views and record (run record R12).
 
 Weaknesses we know of
 =====================
@@ -421,7 +424,8 @@ Weaknesses we know of
   are told apart by name.
 - The power recovery only swaps SLVT data-path cells to LVT. Downsizing was not done, because a
   smaller cell changes the footprint, and after the last hold repair that would need another
-  placement and routing round. Cells are ranked by their slack before any swap, and a pass that
+  placement and routing round. A trial of the resizer's power recovery on R11's trim database
+  changed nothing in 1,100 iterations and then crashed (run record R12). Cells are ranked by their slack before any swap, and a pass that
   leaves the worst path under 10 ps is taken back whole, so some cells with slack stay SLVT.
 - The margin of the hold repair at global route (5 ps) was measured on run R10's databases. R11
   measured 6.7 ps on its own, so a few paths that fail by 5 to 7 ps at global route were left to
@@ -430,7 +434,8 @@ Weaknesses we know of
   the router must find pin access for every instance again. The windows and the skew that the
   trim set are therefore judged again by the clock report on the final database, and the pin
   trim measures the macro lead after it. The second round's reroute moves hold slack again after
-  its own measurement, which only sign-off's timing judges.
+  its own measurement (in R12 by -1.3 to -1.7 ps in one case in a hundred and by up to -6.1 ps),
+  which only sign-off's timing judges.
 - The last hold repair's routing checks that every loaded signal net has guides after global
   routing and wires after detailed routing (``flow/route_check.tcl``). It does not check that
   the wires reach every pin, which sign-off's routing and LVS checks do. The check names the 38
@@ -438,6 +443,12 @@ Weaknesses we know of
   global routing without the move step that now prevents them (run record R11). The move step
   relies on how the incremental global routing marks a net changed, which was found by trial
   and not from its documentation.
+- The shift mode's worst hold path in R12, ``scan_in[2]`` to the first flop of its chain, holds
+  by +0.4 ps at SS and +0.5 ps at FF in sign-off. The flow read it at +5.4 ps before the last
+  repair, just over the 5 ps margin, so it got no buffer; the second round's reroute took 1.8 ps
+  and sign-off reads about 3 ps less than the flow's extraction on this input-port path. The
+  margin of the last repair is thus barely enough for input ports, and the flow has no measured
+  figure for that offset between its extraction and sign-off's on port paths.
 - ``rsp_data`` is compared while ``rsp_valid`` is low only in the reset cases.
 - TAPS = 3 is legal, but every run uses four taps.
 - The timing of words from the envelope sender around a resync is left to the sender

@@ -2,13 +2,14 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off run (R10c) are
+One row per run that decided something. The figures of the last whole sign-off run (R12) are
 kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
 are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
-sign-off's figures, R11a sign-off's timing alone and R11 the flow's own figures;
+sign-off's figures, R11a sign-off's timing alone, R11 the flow's own figures and R11c and R12
+sign-off's;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -48,6 +49,8 @@ R11   last repair in two         last repair,      70,922       71,516        no
 R11c  R11's first round,         GDS, sign-off,    70,922       71,516        9,440       +14.6      0.0        +0.9 (FF)     0             0, 38 open
       finished by hand           routing and LVS                                                                                            nets
                                  fail
+R12   every buffer net routed,   GDS, sign-off,    70,922       71,516        9,444       +13.7      0.0        +0.4 (SS,     0             0
+      pin access in both rounds  release 1.2                    74,344 final                                    shift)
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
@@ -56,6 +59,7 @@ the RTL pass before the new hook was ready. The cell area of R4 includes filler.
 R10a to R10c were built in one reused build folder, from the stage that changed. R10 is the clean
 rebuild of R10b's flow inputs, which then took the pin trim in its own folder and came out as
 R10c (run record R10).
-R11a, R11b and R11 were each built from a clean checkout into an empty build folder. R11b was
+R11a, R11b, R11 and R12 were each built from a clean checkout into an empty build folder, R12
+with one ``make signoff`` (run record R12). R11b was
 stopped during placement and is not in the table (run record R11). R11's cell count leaves out
 taps and fill, a count that gives 80,700 for R10c against sign-off's 81,731.
