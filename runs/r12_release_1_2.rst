@@ -70,6 +70,16 @@ of 6 views, and it wrote ``runs/signoff.csv`` with R12's figures.
 
    SIGNOFF PASS vashka_src: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+With that record committed (commit 0896fa3), ``signoff run --release`` in the same checkout and
+on the same database ended in SIGNOFF PASS, with the record check passing 19 of 19 figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS vashka_src: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Continuous integration (``.ci/run`` in a fresh clone, empty home, four threads) passed 9 of 9 on
+commit 095417b, R12's flow, and again on 0896fa3.
+
 Before and after
 ----------------
 
