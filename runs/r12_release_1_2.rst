@@ -204,8 +204,8 @@ A census of R12's final database shows how little there is to downsize. Of 66,22
 combinational cells with a drive size in their name (hold buffers left out), 17,043 are above
 the smallest size that the flow allows in their family and threshold voltage, but 14,672 of
 those are XOR2x2 and XNOR2x2, whose x1 versions in this kit are larger (0.175 against 0.160
-um2) and load their inputs more (1.60 against 0.94 fF on XOR2's A). Leaving those out, and the
-cells that drive a clock net or a clock pin (264 of them the tree builder's dummy loads), 1,270
+um2) and load their inputs more (1.60 against 0.94 fF on XOR2's A). Leaving those out, the
+cells that drive a clock net or a clock pin, and 264 dummy loads of the tree builder, 1,270
 data-path cells remain (1.7% of the final cells), and most are buffers that the placement
 repair put in for slew and long wires (829 ``place``, 87 ``load_slew``, 82 ``wire``), which a
 smaller size would put back over the slew limits. The census is a count of names and sizes,
