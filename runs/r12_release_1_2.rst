@@ -42,7 +42,7 @@ pins.
 Sign-off and own checks
 -----------------------
 
-The sign-off run of ``make signoff``:
+The sign-off run of ``make signoff`` (excerpt: two of the record check's five failing figures):
 
 .. code-block:: text
 
