@@ -156,11 +156,93 @@ model-check:
 	$(PYTHON) model/test_model.py
 
 # The committed cases are generated files: they must equal a fresh run of their generator.
+# Release 1.3's cases in tests/cases/eco have a check of their own against the patched generator.
 .PHONY: cases-check
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases > build/cases.log
-	diff -r -q tests/cases build/cases
+	diff -r -q -x eco tests/cases build/cases
+
+# Release 1.3: the ECO's patches applied to a copy of the RTL, bench, model and design description.
+# Release 1.2's files stay as they are, so that make still builds its database.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+		[ -f $$file ] || { echo "missing patch $$file"; exit 1; }; \
+		patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$file \
+			|| { echo "patch $$file does not apply"; exit 1; }; \
+	done
+	if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "rejected hunks in $(ECO_SRC)"; exit 1; fi
+
+.PHONY: eco-cases-check
+eco-cases-check: eco-src
+	rm -rf build/eco/cases
+	$(PYTHON) $(ECO_SRC)/model/make_cases.py --out build/eco/cases > build/eco/cases.log
+	diff -r -q tests/cases/eco build/eco/cases
+
+.PHONY: eco-cases
+eco-cases: eco-src
+	$(PYTHON) $(ECO_SRC)/model/make_cases.py --out tests/cases/eco
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence check
+ECO_SYNTH_WORK    := $(CURDIR)/build/eco/vashka_src
+ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/vashka_src/base
+
+ECO_SYNTH_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(ECO_SYNTH_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	RTL_DIR=$(abspath $(ECO_SRC)/rtl) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(PYTHON) flow/stage.py --make '$(ECO_SYNTH_ORFS)' --work $(ECO_SYNTH_WORK) \
+		--objects $(ECO_SYNTH_WORK)/objects/asap7/vashka_src/base --project $(CURDIR) \
+		--flow-home $(FLOW_HOME) --tools "$(TOOL_VERSIONS)" \
+		--result $(ECO_SYNTH_RESULTS)/1_2_yosys.v synth do-yosys-canonicalize do-yosys
+
+# The ECO's layout: the scripted stage of eco/eco.mk on release 1.2's final database, then the
+# flow's final report and GDS. It runs again only when the content of its inputs changes.
+ECO_FLOW    := $(CURDIR)/build/eco/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/vashka_src/base
+ECO_INPUTS  := eco/eco.mk eco/bypass_edit.tcl eco/place_cells.tcl eco/place_timing.tcl eco/route.tcl \
+	eco/hold.tcl eco/place_buffers.tcl eco/timing_check.tcl eco/chain_report.py \
+	flow/clock_eco_extract.tcl flow/route_check.tcl flow/final.mk flow/final_timing.tcl flow/config.mk \
+	constraints/vashka_src_func.sdc constraints/vashka_src_shift.sdc
+
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(ECO_FLOW) \
+	NUM_CORES=$(NUM_CORES) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb \
+	ECO_START_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	ECO_START_CHAINS=$(WORK_HOME)/reports/asap7/vashka_src/base/scan_chains.rpt
+
+.PHONY: eco-layout
+eco-layout: final
+	$(PYTHON) eco/keyed.py --stamp build/eco/stamps/layout.hash --result $(ECO_RESULTS)/6_final.gds \
+		--input $(WORK_HOME)/stamps/final.hash $(addprefix --input ,$(ECO_INPUTS)) \
+		--key "$(TOOL_VERSIONS) $(NUM_CORES)" -- \
+		bash -c "$(ECO_ORFS) -f $(CURDIR)/eco/eco.mk do-eco-bypass && $(ECO_ORFS) do-6_final.sdc do-6_report do-gds"
+
+ECO_VIEWS := build/eco/views
+
+.PHONY: eco-views
+eco-views: eco-layout eco-synth
+	VIEWS_INPUT=$(ECO_RESULTS) VIEWS_OUT=$(ECO_VIEWS) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+		PYTHON=$(PYTHON) bash scripts/views/make_views.sh
 
 .PHONY: cases
 cases:
@@ -259,6 +341,12 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 -v \
 		--out $(SIGNOFF_OUT)/bench
 
+# Release 1.3's bench on the patched RTL, with coverage and mutants
+.PHONY: eco-bench
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 -v \
+		--out $(SIGNOFF_OUT)/eco_bench
+
 # Constraints and taps on the globally placed database
 .PHONY: early
 early: place-gp
@@ -269,11 +357,17 @@ early: place-gp
 # release run of sign-off is started on its own: a variable on make's command line reaches the
 # flow's stage keys and would start the flow again.
 
+# Release 1.2 and then its ECO, release 1.3, each with its own sign-off configuration and the
+# own checks on its own database.
+ECO_SIGNOFF_CONFIG := signoff/vashka_src_eco.toml
+
 .PHONY: signoff
-signoff: views
+signoff: views eco-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # The project's own checks, beside sign-off's: clock alignment, unknown control outputs, the
@@ -291,6 +385,34 @@ own-checks:
 	$(MAKE) --no-print-directory power-report || { echo "own check power-report failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-check || { echo "own check views-check failed"; status=1; }; \
 	$(MAKE) --no-print-directory views-repeat || { echo "own check views-repeat failed"; status=1; }; \
+	exit $$status
+
+# The own checks that apply to a layout or netlist, on the ECO's database, and the loop latency
+# and unknown-value simulations on the patched RTL. The clock simulation of the clock and reset unit
+# is release 1.2's, which the ECO does not change.
+.PHONY: eco-own-checks
+eco-own-checks: eco-src
+	status=0; \
+	run() { name=$$1; shift; "$$@" || { echo "own check $$name on the ECO failed"; status=1; }; }; \
+	run clock-sim-netlist $(MAKE) --no-print-directory clock-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v \
+		CLOCK_SIM_NETLIST_OUT=$(CURDIR)/build/eco/clock_sim_netlist; \
+	run xprop-sim env XPROP_OUT=$(CURDIR)/build/eco/xprop_sim RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
+		$(MAKE) --no-print-directory xprop-sim; \
+	run loop-latency env LOOP_LATENCY_OUT=$(CURDIR)/build/eco/loop_latency RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
+		$(MAKE) --no-print-directory loop-latency; \
+	run si-proof env SI_PROOF_OUT=$(CURDIR)/build/eco/si_proof \
+		$(MAKE) --no-print-directory si-proof NETLIST=$(ECO_RESULTS)/6_final.v; \
+	run scan-shift-sim env SCAN_SHIFT_OUT=$(CURDIR)/build/eco/scan_shift_sim \
+		$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(ECO_RESULTS)/6_final.v; \
+	run vt-mix $(MAKE) --no-print-directory vt-mix ODB=$(ECO_RESULTS)/6_final.odb; \
+	run clock-report env CLOCK_REPORT_OUT=$(CURDIR)/build/eco/clock_report \
+		$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb; \
+	run power-report env POWER_REPORT_OUT=$(CURDIR)/build/eco/power_report \
+		$(MAKE) --no-print-directory power-report ODB=$(ECO_RESULTS)/6_final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/eco; \
+	run views-check env VIEWS_CHECK_OUT=build/eco/views_check \
+		$(MAKE) --no-print-directory views-check VIEWS_OUT=$(ECO_VIEWS); \
+	run views-repeat env VIEWS_REPEAT_OUT=build/eco/views_repeat \
+		$(MAKE) --no-print-directory views-repeat ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef; \
 	exit $$status
 
 # The test command of continuous integration

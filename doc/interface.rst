@@ -322,7 +322,7 @@ Registers
 Address Name      Access Reset        Contents and legal range
 ======= ========= ====== ============ ===================================================
 0x0     ID        RO     0x53524301   block identifier
-0x1     CONTROL   RW     0            bit 0 freeze request, bits 31:1 zero
+0x1     CONTROL   RW     0            bit 0 freeze request, bit 1 bypass, bits 31:2 zero
 0x2     STATUS    RO     see below    status bits below, bits 31:7 zero
 0x3     NCO_FREQ  RW     0            phase increment per ``clk_f`` cycle, any value,
                                       2^32 = 1 GHz
@@ -359,6 +359,18 @@ k, STATUS.frozen reads 1 at every edge from the one that ends frame k + 3. A sen
 for the response and then reads STATUS may therefore see 0 once and has to poll. Writing 0 returns the block to adapting at the end of the
 frame in which the new value takes effect. The LMS writes start again once the decimators have
 refilled with new residuals, because their valid bits are cleared at unfreeze.
+
+Writing 1 to CONTROL bit 1 (bypass, release 1.3) passes the upstream samples through
+uncancelled and holds the weights. If the write completes at the edge that ends frame k,
+``cancel_i`` and ``cancel_q`` carry the upstream samples unchanged from the third cycle of frame
+k + 1 (cycle 4k + 6 counted as in the specification), and ``cancel_valid`` keeps following
+``us_valid``. The LMS writes already under way end in frame k + 4, and from frame k + 5 the
+weights keep their values, so a READ_WEIGHT returns the same word for as long as bypass stays 1.
+Writing 0 subtracts the estimate again from the third cycle of frame k + 1, and the first LMS
+write after it lands in frame k + 8. Bypass is held in the ``clk_q`` domain and captured by one
+register beside the subtractor, which is why it acts one cycle after the other configuration
+registers. A READ_REG of CONTROL returns both bits. In release 1.2, which has no bypass bit, a
+write with any of bits 31:1 set is answered RANGE.
 
 Sync and lost frames
 ====================
@@ -446,6 +458,13 @@ A reset of one domain alone has these effects on the others:
   and the estimate is invalid meanwhile. With CONTROL back to 0, a frozen block returns to
   adapting at the next frame boundary. ``cancel_valid`` keeps following ``us_valid``. Packets are
   treated as described in `Contention and ordering`_.
+
+With bypass at 1, ``rst_q_n`` alone clears it: bypass reads 0 from the first cycle in which the
+``clk_q`` domain is in reset, so estimate samples still valid behind the tap window are
+subtracted from the third cycle of that frame, and CONTROL reads 0 after the reset. ``rst_f_n``
+clears bypass and its capture register, and CONTROL reads 0 once words are taken again.
+``rst_h_n`` alone keeps bypass, and a READ_REG of CONTROL in the first frame after it returns the
+bits held before.
 
 Scan
 ====
@@ -538,6 +557,18 @@ Freeze with updates in flight
 When the freeze request is seen, the next LMS frame issues no reads, while the writes of the last
 active frame still land, the last one (bank 3) in phase 2. Only then does STATUS.frozen rise. A
 weight write by packet therefore always follows the last LMS write and is never overwritten by it.
+
+Freeze and bypass
+-----------------
+
+The two CONTROL bits act independently, whatever the order of the writes that set and clear them,
+and a write of CONTROL = 3 or 0 changes both at one edge. No LMS write lands while either bit is
+set, apart from the writes already under way when it was set. Once both are 0, the first LMS
+write comes in the later of the frames that each bit alone would give: after unfreeze, when the
+decimators have refilled, and after bypass falls, in frame k + 8. A write of bypass during the
+clear sweep is accepted and takes effect at the same cycle as at any other time. The estimate is
+invalid while the sweep runs, so the cancelled output passes the upstream samples until it ends
+and, with bypass at 1, after it.
 
 Second packet during a response
 -------------------------------

@@ -288,13 +288,18 @@ Registers
 Address Name      Access Reset          Contents
 ======= ========= ====== ============== ==============================================================
 0x0     ID        RO     0x53524301     block identifier
-0x1     CONTROL   RW     0              bit 0 freeze request; bits 31:1 must be zero (RANGE)
+0x1     CONTROL   RW     0              bit 0 freeze request, bit 1 bypass; bits 31:2 must be zero
+                                        (RANGE)
 0x2     STATUS    RO     see below      bit 0 frozen, 1 sweeping, 2 window valid, 3 synced,
                                         4 overrun, 5 truncated, 6 framing; bits 31:7 zero
 0x3     NCO_FREQ  RW     0              phase increment per clk_f cycle, 2^32 = 1 GHz
 0x4     DELAY     RW     2              D in samples, legal range 2 to 1000
 0x5     STEP      RW     10             mu = 2^-STEP, legal range STEP_MIN to STEP_MAX
 ======= ========= ====== ============== ==============================================================
+
+A READ_REG of CONTROL returns both bits, with bits 31:2 zero. Release 1.2 has no bypass bit: there
+a write with any of bits 31:1 set is answered RANGE, so CONTROL = 2 is rejected, and a read returns
+bit 0 alone.
 
 STATUS bits 0, 1 and 3 are taken from ``clk_f`` and bit 2 from the tap window at the edge that
 executes the read. Bits 4 to 6 are sticky. They reset to 0 with the ingress, are set at the edge
@@ -497,6 +502,66 @@ reset. ``cancel_i`` and ``cancel_q`` follow K in every cycle, also while ``cance
 so they pass the upstream samples whenever the estimate is invalid. So the cancelled sample on the port in cycle t+1 is built from the upstream sample that
 the port register took at the start of cycle t. The estimate from window frame f is subtracted in
 cycle 4f + 42 and shows on ``cancel_i`` and ``cancel_q`` in cycle 4f + 43.
+
+Bypass
+------
+
+CONTROL.bypass (release 1.3) passes the upstream samples through uncancelled and holds the
+weights, for bring-up and for a leg whose downstream amplifier is off. It is a ``clk_q``
+configuration register beside the freeze request, reset with the ingress, and it reads as 0
+while the ``clk_q`` domain is in reset. The subtractor does not read it directly. A capture
+register B on ``clk_f`` (reset 0 with the ``clk_f`` logic) takes it at every edge, so the
+crossing ends at one register next to its load. While B is 1 the subtractor takes the estimate as
+invalid:
+
+    K_I = sat14(U_I - (M valid and not B ? M_I >>> 2 : 0)),  K_Q likewise
+    K valid = U valid
+    K residual valid = U valid and M valid and not B
+
+So K carries the upstream sample unchanged, ``cancel_valid`` follows U's valid bit as before and
+the residual-valid bit is 0. With no valid residual, the downconversion, both decimators and the
+error sample carry no valid bit, and no LMS write lands. The freeze control, STATUS and the
+packet reads and writes of weights are not affected.
+
+Let the last byte of a WRITE_REG of CONTROL be the configuration word of frame f. The register
+takes the new bit at the edge that ends frame f, B takes it at the end of the first cycle of frame
+f+1, and K takes the first changed sample at the end of the second cycle. Both edges of bypass
+therefore show on ``cancel_i``, ``cancel_q`` and the residual-valid bit from the third cycle of
+frame f+1 (cycle 4f + 6 without stretches), one cycle later than a direct read would give. When
+bypass rises, the last residuals that were valid still complete their error samples: the last
+LMS writes before the bypass take the error sample of frame f+3 and land in frames f+3 and f+4
+(bank 0 in phase 3 of frame f+3, banks 1 to 3 in phases 0 to 2 of frame f+4). From frame f+5 on
+the weights hold. When bypass falls, the estimate is subtracted again from cycle 4f + 6, and LMS
+writes resume once both decimators hold seven valid inputs again. The first valid error sample
+is that of frame f+8, so the first LMS write lands in phase 3 of frame f+8 (bank 0), followed by
+banks 1 to 3 in frame f+9. These frames assume valid upstream and estimate samples, a valid
+window and adaptation running throughout, and no lost frame.
+
+Freeze and bypass act independently. Each order of the two gives the weights that each bit
+alone gives: no LMS write lands while either is set (after the writes that the freeze drain or
+the rule above lets finish), and after both are 0 the first LMS write comes in the later of the
+two frames that unfreeze (refilled decimators after the clock gate opens) and the fall of bypass
+(frame f+8 above) give. A single write of CONTROL = 3 or 0 changes both at the same edge.
+
+A write of bypass during the clear sweep is accepted like any register write and takes effect at
+the same cycle. The estimate is invalid during the sweep in any case, so the cancelled samples
+are the upstream samples until the sweep ends, and then stay so while bypass is 1.
+
+Resets with bypass at 1:
+
+- ``rst_q_n`` alone: bypass reads 0 from the first cycle in which the ``clk_q`` domain is in
+  reset, B takes 0 at the end of that cycle, and any estimate samples still valid behind the tap
+  window are subtracted again from the third cycle of that frame. After the reset CONTROL is 0.
+- ``rst_f_n``: B clears at the first ``clk_f`` edge in reset, and bypass reads 0 at once because
+  the ``clk_q`` domain is in reset too. After the reset CONTROL and B are 0 and the clear sweep
+  runs.
+- ``rst_h_n`` alone: bypass and B keep their values. The estimate is invalid until stage 2
+  refills, which changes nothing at the ports while B is 1.
+
+A READ_REG of CONTROL whose byte comes in the first frame after ``rst_q_n`` alone ends returns 0,
+and after ``rst_h_n`` alone it returns the bits held before. After ``rst_f_n`` the first word is
+taken only once ``synced`` is set again, and a read then returns 0. A WRITE_REG of CONTROL whose
+first byte comes in that first frame is taken as in any other frame.
 
 LMS update
 ==========

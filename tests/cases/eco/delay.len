@@ -1,0 +1,1 @@
+11436
