@@ -235,7 +235,12 @@ eco-layout: final
 	$(PYTHON) eco/keyed.py --stamp build/eco/stamps/layout.hash --result $(ECO_RESULTS)/6_final.gds \
 		--input $(WORK_HOME)/stamps/final.hash $(addprefix --input ,$(ECO_INPUTS)) \
 		--key "$(TOOL_VERSIONS) $(NUM_CORES)" -- \
-		bash -c "$(ECO_ORFS) -f $(CURDIR)/eco/eco.mk do-eco-bypass && $(ECO_ORFS) do-6_final.sdc do-6_report do-gds"
+		$(MAKE) --no-print-directory eco-layout-steps
+
+.PHONY: eco-layout-steps
+eco-layout-steps:
+	$(ECO_ORFS) -f $(CURDIR)/eco/eco.mk do-eco-bypass
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 ECO_VIEWS := build/eco/views
 

@@ -7,7 +7,8 @@ only the requirements and the plan. Each finding below was shown with a concrete
 and the plan was fixed before the RTL was written. A second reading of the plan added the cases
 R2-1 to R2-6, a reading of the clock-tree plan for release 1.1 against run R9's records
 added CT-1 to CT-3, and a reading of the hold and power recovery plan for release 1.2 against
-run R10's records added RH-1 to RH-6. The last column names the bench case (``+case=NAME`` of the top-level testbench),
+run R10's records added RH-1 to RH-6, and a reading of the release 1.3 plan (the bypass ECO)
+against the released specification, RTL, cases and run records added E-1 to E-5. The last column names the bench case (``+case=NAME`` of the top-level testbench),
 the own check or the run that covers the finding. Where it says "planned", the test or run does
 not exist yet and the finding stays open in ``signoff/pending`` (for RH-1 to RH-5, under the
 project's own key for release 1.2).
@@ -176,3 +177,28 @@ project's own key for release 1.2).
      - A source latency on a generated clock in the SDC, one way to give each corner its own divider delay, makes sign-off's constraints check fail, since sign-off measures that latency.
      - Each corner is repaired in a session of its own, and the SDC sets no source latency on a generated clock.
      - sign-off's sdc check in the early run (``make early``, in CI) and in R12's full run (21 of 21 items), with the SI exception. Neither SDC sets a clock latency
+   * - E-1
+     - serious
+     - The plan allowed up to 1,000 rerouted nets. Every incremental route of new cells on this database had stopped at a scan flop's SE pin (DRT-1231, R9's trim and R11's second hold round), R11's incremental global route left 38 new nets without guides, and only R12's fresh pin access, which reroutes all 75,232 nets, routed clean.
+     - The ECO's routing is tried first on a copy of R12's database: a free site on each side of each new cell, the 20 um move into the incremental global route, the route check, and rip-up of the nets at a DRT-1231 pin. The goal on rerouted nets is set from that trial. The clock trim is not run again.
+     - routing trial in run record R13a: 13 cells and their 28 nets routed incrementally with no new pin access and no DRT-1231, 250, 72, 69 and 0 violations in four passes; 59 nets rerouted, from which the ECO configuration's goal is set
+   * - E-2
+     - serious
+     - Repair of the ECO's own paths at FF alone misses paths that the reroute moves. R12 ends at +0.4 ps (SS) and +0.5 ps (FF) of shift-mode hold on ``scan_in[2]`` to ``u_ingress.rsp_payload[61]``, in the edited unit, and R12's rounds moved FF hold by up to -10.2 and -6.1 ps.
+     - After the last routing of the ECO cells every endpoint is timed in each mode at SS and at FF, one session each, and repaired under 6.1 ps, 9.1 ps on port paths. The buffers are routed under the route check and count in the cell goal (150). Setup and hold are then read again in all four sessions.
+     - ECO stage (``make eco-layout``) and the ECO configuration's sign-off, run record R13a
+   * - E-3
+     - serious
+     - The released packets case writes CONTROL = 2 and expects RANGE. On the patched RTL that write sets ``bypass``, so the ECO bench would fail a released case, and a new file in ``tests/cases`` would fail release 1.2's cases check.
+     - The ECO's cases, with packets regenerated (2 and 3 accepted, 4, 0x80000000 and 0x80000001 rejected), are in ``tests/cases/eco`` and are checked against the patched generator (``make eco-cases-check``). Release 1.2's check leaves that folder out. The bypass cases join existing runs as case lists.
+     - ``make cases-check`` and ``make eco-cases-check`` in CI; the ECO bench (``make eco-bench``) runs release 1.2's cases and the five bypass cases on the patched RTL
+   * - E-4
+     - minor
+     - The scan shift check reads each chain's length and parity from the stitcher's report and wants the netlist's scan flop count to equal their sum. After the ECO two chains are a flop longer with the other parity, while the report is R12's.
+     - The ECO stage writes its own chain report, with each new flop after its neighbour (``eco/chain_report.py``).
+     - ``make scan-shift-sim`` on the ECO netlist with that report, inside ``make signoff``
+   * - E-5
+     - minor
+     - The ``bypass`` path was budgeted as a bare 200 um net with hundreds of ps of slack. The reset gate makes the ``clk_q`` reset synchroniser a launcher too, and the net would run about 250 um and then through the estimate zeroing and the saturating subtract into 29 registers.
+     - ``bypass`` is captured by one ``clk_f`` register beside the subtractor, which drives the gate. Both edges show one cycle later, within the next frame (Vashka-SRC specification, Bypass). Its slack is measured at placement.
+     - ECO stage, placement timing: +551.1 ps at SS from ``u_clock_reset.u_rst_q_sync.sync_stage[2]`` through the reset gate into the capture register (run record R13a); bench cases ``bypass`` and ``bypass_freeze`` check both edges

@@ -9,7 +9,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here="$root/tests/scan_shift_sim"
-out="$root/build/scan_shift_sim"
+out="${SCAN_SHIFT_OUT:-$root/build/scan_shift_sim}"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 netlist="${NETLIST:-$root/build/vashka_src/results/asap7/vashka_src/base/6_final.v}"
 build_timeout="${BUILD_TIMEOUT:-600}"

@@ -8,7 +8,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/xprop_sim"
+out="${XPROP_OUT:-$root/build/xprop_sim}"
 cells="${FLOW_HOME:?FLOW_HOME must name the flow folder of OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"
 
@@ -46,7 +46,7 @@ fi
 # CHANGED_RTL can name a changed copy of one RTL file, which then replaces the file of the
 # same name, to show that the test catches it.
 sources=()
-for file in "$root"/rtl/*.sv; do
+for file in "${RTL_DIR:-$root/rtl}"/*.sv; do
   if [ -n "${CHANGED_RTL:-}" ] && [ "$(basename "$file")" = "$(basename "$CHANGED_RTL")" ]; then
     file=$CHANGED_RTL
   fi
