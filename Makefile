@@ -392,6 +392,20 @@ own-checks:
 	$(MAKE) --no-print-directory views-repeat || { echo "own check views-repeat failed"; status=1; }; \
 	exit $$status
 
+# The ECO moves no pin: the pin rows of its pin table must equal release 1.2's committed ones. The
+# clock insertion section after them is left out, since the ECO adds a clk_f sink.
+ECO_PINS ?= $(ECO_VIEWS)/vashka_src.pins
+
+.PHONY: eco-pins-check
+eco-pins-check:
+	@test -f $(ECO_PINS) || { echo "FAIL: $(ECO_PINS) is not there"; exit 1; }
+	@sed '/insertion delay/,$$d' views/vashka_src.pins > build/eco/pins_release_1_2.txt
+	@sed '/insertion delay/,$$d' $(ECO_PINS) > build/eco/pins_release_1_3.txt
+	@grep -q '^clk_f ' build/eco/pins_release_1_3.txt || { echo "FAIL: no pin rows in $(ECO_PINS)"; exit 1; }
+	@diff build/eco/pins_release_1_2.txt build/eco/pins_release_1_3.txt \
+		|| { echo "FAIL: the ECO's pin rows differ from release 1.2's"; exit 1; }
+	@echo "PASS: the ECO's $$(grep -c ' input \| output \| inout ' build/eco/pins_release_1_3.txt) pin rows equal release 1.2's"
+
 # The own checks that apply to a layout or netlist, on the ECO's database, and the loop latency
 # and unknown-value simulations on the patched RTL. The clock simulation of the clock and reset unit
 # is release 1.2's, which the ECO does not change.
@@ -416,6 +430,7 @@ eco-own-checks: eco-src
 		$(MAKE) --no-print-directory power-report ODB=$(ECO_RESULTS)/6_final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/eco; \
 	run views-check env VIEWS_CHECK_OUT=build/eco/views_check \
 		$(MAKE) --no-print-directory views-check VIEWS_OUT=$(ECO_VIEWS); \
+	run pins-check $(MAKE) --no-print-directory eco-pins-check; \
 	run views-repeat env VIEWS_REPEAT_OUT=build/eco/views_repeat \
 		$(MAKE) --no-print-directory views-repeat ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef; \
 	exit $$status

@@ -17,6 +17,31 @@ release 1.2, and the committed views are built from it. Release 1.2 changed no R
 pin or scan chain, so the pin positions and chain lengths named for R10b (release 1.1) hold
 for R12.
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with one functional ECO, CONTROL bit 1 ``bypass``. With it set, the
+cancelled output carries the upstream samples unchanged and the weights hold, for bring-up and
+for a leg whose downstream amplifier is off (Vashka-SRC interface, Registers; Vashka-SRC
+specification, Bypass). Software that wrote CONTROL = 2 to release 1.2 got RANGE and no change,
+while release 1.3 sets ``bypass``; any of bits 31:2 still gives RANGE. Everything else at the
+ports is as in release 1.2.
+
+The ECO was made on release 1.2's routed database, with no cell of it moved or removed: 13 cells
+for the function and 136 hold buffers were placed in filler sites and routed incrementally. What
+integration takes anew:
+
+- the Liberty models at both corners and the SDC views of both modes, in ``views/eco/``;
+- the netlist, the SPEF and the GDS, built by ``make signoff`` into ``build/eco/views/``;
+- two scan chains one flop longer: chain 2 has 726 flops (``scan_out[2]`` now equals
+  ``scan_in[2]`` after the shift) and chain 5 has 725 (inverted). The other six are unchanged;
+- the ``clk_f`` insertion figures of the pin table (``views/eco/vashka_src.pins``), about 1 ps
+  later than release 1.2's with the added sink.
+
+The LEF and the pin rows of the pin table are byte for byte release 1.2's (``make
+eco-pins-check``), so the block's footprint, pins and pin order stay as placed. Release 1.2 is
+still built by ``make signoff`` and keeps its views in ``views/``.
+
 Hand-off views
 ==============
 

@@ -77,8 +77,10 @@ reason = "lone domain resets, synchronised on assertion and release by their own
 committed = "views/vashka_src.lef"
 built = "build/eco/views/vashka_src.lef"
 
+# The pin table's clock insertion figures change with the added clk_f sink, so the table is
+# release 1.3's own; make eco-pins-check holds its pin rows to release 1.2's.
 [[rebuilt]]
-committed = "views/vashka_src.pins"
+committed = "views/eco/vashka_src.pins"
 built = "build/eco/views/vashka_src.pins"
 
 [[rebuilt]]
