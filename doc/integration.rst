@@ -304,7 +304,8 @@ Scan
 ====
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops and three of 724
-(R10b), all on the north edge. For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
+in release 1.2 (R10b), all on the north edge. Release 1.3 adds a flop to chain 2 (726, so
+``scan_out[2]`` now carries ``scan_in[2]`` uninverted after the shift) and one to chain 5 (725). For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
 held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
 chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
 another. The reset synchronisers, the divider and the sync capture registers are not on the
@@ -321,6 +322,11 @@ pin is 291.1 to 358.0 ps at SS and 154.8 to 207.7 ps at FF with the sign-off der
 
 Open items
 ==========
+
+Release 1.3's database so far is run R13a, the ECO stage on a copy of R12's build folder. Its
+sign-off and every own check that applies to it passed there, and its figures above come from
+it. The clean rebuild of both releases by one ``make signoff`` (R13) is still to be run, and the
+views of ``views/eco/`` are R13a's until then.
 
 Release 1.2 passes sign-off's command and every own check on R12, the database of the
 committed views. Its hold slack is thinnest on the shift mode's ``scan_in[2]`` path (+0.4 ps at

@@ -365,6 +365,54 @@ registers, combinational logic and macros, each with internal, switching and lea
 the macros' Liberty energy from their stated figures. Its total must equal sign-off's within
 0.01 mW, and every instance must fall in exactly one class.
 
+Release 1.3 bench
+=================
+
+Release 1.3 is tested by the same bench with the patch of ``eco/``, on the patched RTL, from the
+patched generator's cases in ``tests/cases/eco``. These hold every release 1.2 case, the packets
+case regenerated (CONTROL = 2 and 3 accepted and read back, 4, 0x80000000 and 0x80000001
+rejected) and five bypass cases, which join existing runs as case lists because sign-off allows
+twelve runs:
+
+================================================ ===================================================
+Run                                              Bypass cases and what they add
+================================================ ===================================================
+``freeze,bypass_freeze``                         the four orders of freeze and bypass, and CONTROL =
+                                                 3 and 0 in one write
+``reset_start,resets,reset_alone,bypass_resets``  each reset alone in mid-traffic with bypass at 1,
+                                                 a READ_REG of CONTROL and a write in the first
+                                                 frame after each
+``reset_start,sync,bypass_sweep``                bypass written during the clear sweep and held past
+                                                 its end
+``us_gap,bypass``                                bypass set and cleared in mid-traffic, weights read
+                                                 by packet inside the window and at its end, the
+                                                 first LMS write after it
+``bypass_reset_min,bins``                        from the random start state (seed 7), the resets at
+                                                 their minimum lengths alone and together with
+                                                 bypass at 1
+================================================ ===================================================
+
+Beside the model's expected outputs, the bench checks bypass from the specification alone. It
+decodes the packets that it drives, tracks CONTROL through accepted writes and the resets, and
+passes the bit through its own copy of the capture register, so it knows from which cycle each
+edge must show. While bypass must show, ``cancel_i`` and ``cancel_q`` must equal the upstream
+sample taken two cycles earlier. At each edge the estimate must be subtracted in the last cycle
+before the rise and the first after the fall, wherever the expected outputs show a subtraction
+of at least 16 LSB there. A READ_REG of CONTROL must return the tracked bits, any of bits 31:2
+must give RANGE, and a READ_WEIGHT repeated under bypass from four frames after its rise must
+return the same word. Each case prints what these checks saw, and a bypass case in which a check
+that it needs saw nothing fails. The model's own tests add the frames of the LMS writes around
+both edges (the last in frames f+3 and f+4, the first again in frame f+8).
+
+Sign-off's mutants on the patched RTL drew no bypass logic, so three mutants of it are planted
+by the ECO configuration's faults check, and each fails the bench: a read-back of CONTROL
+without bit 1 (caught in ``packets``, ``bypass_resets`` and ``bypass_reset_min``), the
+subtractor reading ``bypass`` directly instead of its capture register (caught at both edges)
+and a residual-valid bit that ignores bypass (caught by the repeated weight reads and the
+expected outputs). All twelve runs pass on the patched RTL with coverage of 99.9% of lines and
+99.8% of branches and 29 of 30 and 19 of 20 mutants caught, the two survivors being release
+1.2's (``make eco-bench``, and the ECO sign-off of run R13a).
+
 Results on the routed layout
 ============================
 
@@ -384,8 +432,41 @@ eight chains, the Vt mix, the clock report in both modes at both corners, the po
 the read-back and repeat of the views. Sign-off in that command failed only its rebuilt and
 record checks, against release 1.1's committed views and record (run record R12).
 
+The ECO's database, R13a, passed every own check that applies to a layout or netlist, run by
+``make eco-own-checks``: the clock simulation on its netlist, xprop and loop latency on the
+patched RTL, the SI proof (5,799 SI pins cut, its self-test failing as it must), the scan shift
+of all eight chains with the ECO's chain report (726 flops in chain 2, 725 in chain 5), the Vt
+mix (1.8% SLVT), the clock report in both modes at both corners, the power split (91.61 mW), the
+read-back and repeat of its views and the pin-order check against release 1.2's pin table (run
+record R13a). The clock simulation on the netlist was first run from a checkout without its git
+metadata, where its ``git status`` line stopped it, and it passed when run again from a git
+checkout on the same netlist.
+
 Weaknesses we know of
 =====================
+
+- The patched bench chooses the register map from its case folder: with the cases of
+  ``tests/cases/eco`` it takes CONTROL values up to 3 as legal, with release 1.2's cases up to 1.
+  A run of release 1.3's RTL on release 1.2's folder is therefore judged by release 1.2's map.
+- The capture register's own reset cannot be seen at the ports, because ``bypass`` already reads
+  0 from the moment ``rst_f_n`` falls, so the register clears at the same edge either way. A
+  mutant that drops that reset passes every run.
+- The bench's edge check wants a subtraction of at least 16 LSB next to each edge, a threshold
+  chosen for these cases and not taken from the specification. Where the estimate is smaller
+  the edge rests on the model's expected outputs alone.
+- The ECO's netlist edit finds its objects by structure in release 1.2's netlist: the CONTROL
+  select as the other input of the AND-OR gate that takes the freeze request into the read-back,
+  the freeze request's gate as a two-input NOR that reaches the LMS freeze control, and the
+  compare logic as the loads of write data bit 1 that reach the freeze register. Another
+  netlist would stop the stage with an error rather than edit it wrongly, and equivalence with
+  the patched RTL's synthesis proves the result, but only on this netlist was the edit tried.
+- The ECO's hold repair uses release 1.2's margin of 6.1 ps (9.1 ps on port paths), which R12's
+  full reroutes set. The ECO routes incrementally, and the routing trial moved hold slack by no
+  more than 1.04 ps, so the margin is wide, and it takes 136 of the 137 buffers that the cell goal
+  leaves. The goal on rerouted nets (634) is scaled from the trial's 59 for 28 nets.
+- Release 1.3 has been built only on a copy of R12's build folder (R13a), with every release 1.2
+  stage reused by its key. The clean rebuild of both releases by one ``make signoff`` from an
+  empty folder (R13) has not been run.
 
 - The flow's stage keys count every variable that make hands to the flow, so a variable given
   on make's command line (another ``NUM_CORES``, for example) makes the flow start again from

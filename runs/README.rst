@@ -9,7 +9,7 @@ specification's uncertainties, and hold is the worst of both corners. R1 to R3 s
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
 are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
 sign-off's figures, R11a sign-off's timing alone, R11 the flow's own figures and R11c and R12
-sign-off's;
+sign-off's, and R13a the ECO configuration's sign-off;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -51,6 +51,9 @@ R11c  R11's first round,         GDS, sign-off,    70,922       71,516        9,
                                  fail
 R12   every buffer net routed,   GDS, sign-off,    70,922       71,516        9,444       +13.7      0.0        +0.4 (SS,     0             0
       pin access in both rounds  release 1.2                    74,344 final                                    shift)
+R13a  bypass ECO on R12's        GDS, ECO          70,811       74,344 + 149  9,455       +13.7      0.0        +3.7 (FF,     0             0
+      database                   sign-off          (patched     74,493 final                                    shift)
+                                                   RTL)
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
