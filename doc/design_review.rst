@@ -186,7 +186,7 @@ project's own key for release 1.2).
      - serious
      - Repair of the ECO's own paths at FF alone misses paths that the reroute moves. R12 ends at +0.4 ps (SS) and +0.5 ps (FF) of shift-mode hold on ``scan_in[2]`` to ``u_ingress.rsp_payload[61]``, in the edited unit, and R12's rounds moved FF hold by up to -10.2 and -6.1 ps.
      - After the last routing of the ECO cells every endpoint is timed in each mode at SS and at FF, one session each, and repaired under 6.1 ps, 9.1 ps on port paths. The buffers are routed under the route check and count in the cell goal (150). Setup and hold are then read again in all four sessions.
-     - ECO stage (``make eco-layout``) and the ECO configuration's sign-off, run record R13a
+     - ECO stage (``make eco-layout``) in run record R13a: 136 hold buffers (127 shift FF, 9 functional FF), and the ECO configuration's sign-off: hold +3.7 ps (shift, FF), +6.3 ps (functional, FF), +17.3 ps (shift, SS, R12's +0.4 ps path) and +9.7 ps (functional, SS), setup +13.7 ps at SS
    * - E-3
      - serious
      - The released packets case writes CONTROL = 2 and expects RANGE. On the patched RTL that write sets ``bypass``, so the ECO bench would fail a released case, and a new file in ``tests/cases`` would fail release 1.2's cases check.

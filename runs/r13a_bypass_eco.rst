@@ -82,9 +82,13 @@ Cell added                                  Type                  x (um)   y (um
 ``eco_capture_next_4``                      NOR2x1                191.484  66.690
 ``eco_capture_true``                        INVx1                 196.614  62.640
 ``eco_estimate_valid_n``                    OR2x2                 198.126  62.100
-136 hold buffers                            BUFx2                 ``eco_hold_cells.txt`` in the
-                                                                  reports folder
+136 hold buffers                            BUFx2                 see below
 =========================================== ===================== ======== ========
+
+Every added cell with its place, and the 299 nets that the stage routed again (28 for the
+function cells, 271 for the hold buffers), are in ``runs/r13a_eco_changes.txt``, copied from the
+stage's reports. Sign-off's frozen check counts 341 rerouted nets, those and 42 neighbours that
+the router moved.
 
 The bypass register sits next to ``u_ingress.freeze_reg`` on its leaf ``clknet_leaf_146`` and
 after it in chain 2. The capture register sits next to ``u_subtractor.result_valid`` on its
@@ -145,3 +149,44 @@ cells added / removed / moved           \-                 149 / 0 / 0
 nets rerouted                           \-                 341
 scan chains 2 and 5 (flops)             725 / 724          726 / 725
 ======================================= ================== ==================
+
+The clock report of ``make eco-own-checks``, in both modes at both corners, with the macro
+lead, on the ECO database (the clock trim was not run again):
+
+======================================= ================== ==================
+Clock report figure                     R12                R13a
+======================================= ================== ==================
+insertion clk_f, clk_h, clk_q (SS, ps)  322.6, 362.4,      323.5, 362.5,
+                                        358.0              357.7
+skew clk_f, clk_h, clk_q (SS, ps)       44.9, 15.2, 66.9   45.0, 14.9, 66.8
+clk_h after clk_f (SS, ps)              39.1 to 58.0       38.3 to 57.3
+clk_q after clk_f (SS, ps)              16.3 to 61.8       14.7 to 60.2
+clk_h, clk_q after clk_f (FF, from ps)  7.7, 7.7           7.2, 6.8
+macro lead, 36 pins (ps)                38.5 to 49.5       38.4 to 49.5
+scan_clk over all trees (SS, FF, ps)    66.9, 52.8         66.8, 52.6
+======================================= ================== ==================
+
+The capture register on ``clknet_leaf_100_clk_f_root_regs`` and the bypass register on
+``clknet_leaf_146`` kept every window, so no sink had to move to another leaf.
+
+What failed or went unchecked
+-----------------------------
+
+- The first attempt at the ECO stage started the whole flow from synthesis in the ECO's work
+  area: the two flow commands were passed through ``bash -c`` inside double quotes, and the
+  quotes of ``DONT_USE_CELLS`` cut the string, so make ran with no target. It was stopped at the
+  floorplan, and ``make eco-layout`` now calls a make target of its own for the two steps.
+- The stage's own timing summaries print setup and hold as 0.00 in their first lines, because
+  OpenSTA gives slack in seconds there; the path reports below those lines are in ps and give the
+  figures above. The scripts now convert, which changes the stage's key, so R13 will rerun it.
+- ``make eco-own-checks`` ran in a checkout without git metadata, where the clock simulation on
+  the netlist stopped at its ``git status`` line (status 128). Run again from a git checkout on
+  the same netlist it passed, as did every other own check in the first run.
+- The sign-off run above was made in a checkout without the lock folder beside it, so its lock
+  check was not applicable; the record run, in a checkout with it, passed lock with SIGNOFF PASS
+  (31 checks).
+- Release 1.2's own checks were not run again: R13a reuses R12's database, on which they passed
+  in R12.
+- R13, the clean rebuild of both releases from an empty build folder by one ``make signoff``, has
+  not been run.
+
