@@ -127,7 +127,12 @@ Sign-off
 
 The run was made in a checkout without the lock folder beside it, so lock was not applicable
 there, and the record had no row for the new configuration yet. Every check on the design and
-the layout passed.
+the layout passed. From a checkout of commit d0ff322 with the lock beside it, ``signoff run
+--record`` then ended in SIGNOFF PASS (31 checks) and wrote the configuration's rows of
+``runs/signoff.csv``, and on commit 465a234, which holds them, ``signoff run --release`` ended
+in SIGNOFF PASS (32 checks, record 19 of 19). Release 1.2's configuration, run with
+``--release`` on commit f6473db against R12's database in the same build folder, still ended in
+SIGNOFF PASS (30 checks).
 
 ======================================= ================== ==================
 Figure (sign-off)                       R12 (release 1.2)  R13a (release 1.3)
