@@ -174,6 +174,17 @@ scan_clk over all trees (SS, FF, ps)    66.9, 52.8         66.8, 52.6
 The capture register on ``clknet_leaf_100_clk_f_root_regs`` and the bypass register on
 ``clknet_leaf_146`` kept every window, so no sink had to move to another leaf.
 
+Repeat (R13b)
+-------------
+
+The stage was run again by ``make eco-views`` from a clean checkout of commit f6473db, whose
+timing summaries convert the units, in a second copy of R12's build folder at eight threads. Its
+router lines, buffer counts and timing came out as R13a's (setup +13.66 ps at SS; hold +6.27,
++9.68, +5.76 and +17.30 ps in the functional and shift modes at FF and SS, now printed right),
+and its views are byte-identical to R13a's: LEF, pin table, both Liberty models, both SDC views
+and the netlist, as is the final DEF. The SPEF differs only in its date line and the GDS only in
+its structures' time stamps (834 bytes).
+
 What failed or went unchecked
 -----------------------------
 
@@ -183,7 +194,7 @@ What failed or went unchecked
   floorplan, and ``make eco-layout`` now calls a make target of its own for the two steps.
 - The stage's own timing summaries print setup and hold as 0.00 in their first lines, because
   OpenSTA gives slack in seconds there; the path reports below those lines are in ps and give the
-  figures above. The scripts now convert, which changes the stage's key, so R13 will rerun it.
+  figures above. The scripts now convert (R13b).
 - ``make eco-own-checks`` ran in a checkout without git metadata, where the clock simulation on
   the netlist stopped at its ``git status`` line (status 128). Run again from a git checkout on
   the same netlist it passed, as did every other own check in the first run.
