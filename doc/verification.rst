@@ -438,7 +438,11 @@ patched RTL, the SI proof (5,799 SI pins cut, its self-test failing as it must),
 of all eight chains with the ECO's chain report (726 flops in chain 2, 725 in chain 5), the Vt
 mix (1.8% SLVT), the clock report in both modes at both corners, the power split (91.61 mW), the
 read-back and repeat of its views and the pin-order check against release 1.2's pin table (run
-record R13a). The clock simulation on the netlist was first run from a checkout without its git
+record R13a). The checks that the ECO added were each seen to fail: ``make eco-cases-check`` on a
+changed case file, ``make eco-pins-check`` on a pin table with one pin moved by 10 nm and on one
+without pin rows, and the ECO stage's own timing check (``eco/timing_check.tcl``), which stops the
+stage on a negative slack, on the ECO database with the ``clk_f`` hold uncertainty raised to 20
+ps in a copy of the constraints (hold -2.70 ps at FF). The clock simulation on the netlist was first run from a checkout without its git
 metadata, where its ``git status`` line stopped it, and it passed when run again from a git
 checkout on the same netlist.
 
