@@ -374,23 +374,23 @@ case regenerated (CONTROL = 2 and 3 accepted and read back, 4, 0x80000000 and 0x
 rejected) and five bypass cases, which join existing runs as case lists because sign-off allows
 twelve runs:
 
-================================================ ===================================================
-Run                                              Bypass cases and what they add
-================================================ ===================================================
-``freeze,bypass_freeze``                         the four orders of freeze and bypass, and CONTROL =
-                                                 3 and 0 in one write
-``reset_start,resets,reset_alone,bypass_resets``  each reset alone in mid-traffic with bypass at 1,
-                                                 a READ_REG of CONTROL and a write in the first
-                                                 frame after each
-``reset_start,sync,bypass_sweep``                bypass written during the clear sweep and held past
-                                                 its end
-``us_gap,bypass``                                bypass set and cleared in mid-traffic, weights read
-                                                 by packet inside the window and at its end, the
-                                                 first LMS write after it
-``bypass_reset_min,bins``                        from the random start state (seed 7), the resets at
-                                                 their minimum lengths alone and together with
-                                                 bypass at 1
-================================================ ===================================================
+=================================================== ===================================================
+Run                                                 Bypass cases and what they add
+=================================================== ===================================================
+``freeze,bypass_freeze``                            the four orders of freeze and bypass, and CONTROL =
+                                                    3 and 0 in one write
+``reset_start,resets,reset_alone,bypass_resets``    each reset alone in mid-traffic with bypass at 1,
+                                                    a READ_REG of CONTROL and a write in the first
+                                                    frame after each
+``reset_start,sync,bypass_sweep``                   bypass written during the clear sweep and held past
+                                                    its end
+``us_gap,bypass``                                   bypass set and cleared in mid-traffic, weights read
+                                                    by packet inside the window and at its end, the
+                                                    first LMS write after it
+``bypass_reset_min,bins``                           from the random start state (seed 7), the resets at
+                                                    their minimum lengths alone and together with
+                                                    bypass at 1
+=================================================== ===================================================
 
 Beside the model's expected outputs, the bench checks bypass from the specification alone. It
 decodes the packets that it drives, tracks CONTROL through accepted writes and the resets, and

@@ -54,8 +54,8 @@ R12   every buffer net routed,   GDS, sign-off,    70,922       71,516        9,
 R13a  bypass ECO on R12's        GDS, ECO          70,811       74,344 + 149  9,455       +13.7      0.0        +3.7 (FF,     0             0
       database                   sign-off          (patched     74,493 final                                    shift)
                                                    RTL)
-R13b  R13a's stage again, from   GDS, views        70,811       74,344 + 149  9,455       +13.7      0.0        +5.8 (FF,     0             0
-      a clean checkout                                          74,493 final                flow       flow       shift, flow)
+R13b  R13a's stage again, from   GDS, views        70,811       74,344 + 149  9,455       +13.7 flow 0.0 flow   +5.8 (FF,     0             0
+      a clean checkout                                          74,493 final                                    shift, flow)
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.

@@ -82,7 +82,7 @@ Cell added                                  Type                  x (um)   y (um
 ``eco_capture_next_4``                      NOR2x1                191.484  66.690
 ``eco_capture_true``                        INVx1                 196.614  62.640
 ``eco_estimate_valid_n``                    OR2x2                 198.126  62.100
-136 hold buffers                            BUFx2                 see below
+136 hold buffers                            BUFx2, listed below   \-       \-
 =========================================== ===================== ======== ========
 
 Every added cell with its place, and the 299 nets that the stage routed again (28 for the
