@@ -186,7 +186,7 @@ project's own key for release 1.2).
      - serious
      - Repair of the ECO's own paths at FF alone misses paths that the reroute moves. R12 ends at +0.4 ps (SS) and +0.5 ps (FF) of shift-mode hold on ``scan_in[2]`` to ``u_ingress.rsp_payload[61]``, in the edited unit, and R12's rounds moved FF hold by up to -10.2 and -6.1 ps.
      - After the last routing of the ECO cells every endpoint is timed in each mode at SS and at FF, one session each, and repaired under 6.1 ps, 9.1 ps on port paths. The buffers are routed under the route check and count in the cell goal (150). Setup and hold are then read again in all four sessions.
-     - ECO stage (``make eco-layout``) in run record R13a: 136 hold buffers (127 shift FF, 9 functional FF), and the ECO configuration's sign-off: hold +3.7 ps (shift, FF), +6.3 ps (functional, FF), +17.3 ps (shift, SS, R12's +0.4 ps path) and +9.7 ps (functional, SS), setup +13.7 ps at SS
+     - ECO stage (``make eco-layout``) in run records R13a and R13 (clean build, the same buffers and figures): 136 hold buffers (127 shift FF, 9 functional FF), and the ECO configuration's sign-off: hold +3.7 ps (shift, FF), +6.3 ps (functional, FF), +17.3 ps (shift, SS, R12's +0.4 ps path) and +9.7 ps (functional, SS), setup +13.7 ps at SS
    * - E-3
      - serious
      - The released packets case writes CONTROL = 2 and expects RANGE. On the patched RTL that write sets ``bypass``, so the ECO bench would fail a released case, and a new file in ``tests/cases`` would fail release 1.2's cases check.
@@ -196,9 +196,9 @@ project's own key for release 1.2).
      - minor
      - The scan shift check reads each chain's length and parity from the stitcher's report and wants the netlist's scan flop count to equal their sum. After the ECO two chains are a flop longer with the other parity, while the report is R12's.
      - The ECO stage writes its own chain report, with each new flop after its neighbour (``eco/chain_report.py``).
-     - ``make scan-shift-sim`` on the ECO netlist with that report, inside ``make signoff``
+     - ``make scan-shift-sim`` on the ECO netlist with that report, inside ``make signoff`` (run record R13: chain 2 726 and chain 5 725 flops, no mismatch)
    * - E-5
      - minor
      - The ``bypass`` path was budgeted as a bare 200 um net with hundreds of ps of slack. The reset gate makes the ``clk_q`` reset synchroniser a launcher too, and the net would run about 250 um and then through the estimate zeroing and the saturating subtract into 29 registers.
      - ``bypass`` is captured by one ``clk_f`` register beside the subtractor, which drives the gate. Both edges show one cycle later, within the next frame (Vashka-SRC specification, Bypass). Its slack is measured at placement.
-     - ECO stage, placement timing: +551.1 ps at SS from ``u_clock_reset.u_rst_q_sync.sync_stage[2]`` through the reset gate into the capture register (run record R13a); bench cases ``bypass`` and ``bypass_freeze`` check both edges
+     - ECO stage, placement timing: +551.1 ps at SS from ``u_clock_reset.u_rst_q_sync.sync_stage[2]`` through the reset gate into the capture register (run records R13a and R13); bench cases ``bypass`` and ``bypass_freeze`` check both edges

@@ -323,10 +323,10 @@ pin is 291.1 to 358.0 ps at SS and 154.8 to 207.7 ps at FF with the sign-off der
 Open items
 ==========
 
-Release 1.3's database so far is run R13a, the ECO stage on a copy of R12's build folder. Its
-sign-off and every own check that applies to it passed there, and its figures above come from
-it. The clean rebuild of both releases by one ``make signoff`` (R13) is still to be run, and the
-views of ``views/eco/`` are R13a's until then.
+Release 1.3's database is run R13, a clean build of both releases by one ``make signoff``. Its
+sign-off (record and release runs included) and every own check on both databases passed
+there, and its figures above come from it. The views of ``views/eco/`` were first written from
+run R13a, the ECO stage on a copy of R12's build folder, and R13's are byte-identical to them.
 
 Release 1.2 passes sign-off's command and every own check on R12, the database of the
 committed views. Its hold slack is thinnest on the shift mode's ``scan_in[2]`` path (+0.4 ps at

@@ -411,7 +411,7 @@ subtractor reading ``bypass`` directly instead of its capture register (caught a
 and a residual-valid bit that ignores bypass (caught by the repeated weight reads and the
 expected outputs). All twelve runs pass on the patched RTL with coverage of 99.9% of lines and
 99.8% of branches and 29 of 30 and 19 of 20 mutants caught, the two survivors being release
-1.2's (``make eco-bench``, and the ECO sign-off of run R13a).
+1.2's (``make eco-bench``, and the ECO sign-off of runs R13a and R13).
 
 Results on the routed layout
 ============================
@@ -432,23 +432,30 @@ eight chains, the Vt mix, the clock report in both modes at both corners, the po
 the read-back and repeat of the views. Sign-off in that command failed only its rebuilt and
 record checks, against release 1.1's committed views and record (run record R12).
 
-The ECO's database, R13a, passed every own check that applies to a layout or netlist, run by
+The ECO's database passed every own check that applies to a layout or netlist, run by
 ``make eco-own-checks``: the clock simulation on its netlist, xprop and loop latency on the
 patched RTL, the SI proof (5,799 SI pins cut, its self-test failing as it must), the scan shift
 of all eight chains with the ECO's chain report (726 flops in chain 2, 725 in chain 5), the Vt
 mix (1.8% SLVT), the clock report in both modes at both corners, the power split (91.61 mW), the
-read-back and repeat of its views and the pin-order check against release 1.2's pin table (run
-record R13a). The checks that the ECO added were each seen to fail: ``make eco-cases-check`` on a
+read-back and repeat of its views and the pin-order check against release 1.2's pin table, in
+run R13a and again in R13's one ``make signoff`` from an empty build folder, where release
+1.2's own checks passed on its rebuilt database as well (run records R13a and R13). The checks that the ECO added were each seen to fail: ``make eco-cases-check`` on a
 changed case file, ``make eco-pins-check`` on a pin table with one pin moved by 10 nm and on one
 without pin rows, and the ECO stage's own timing check (``eco/timing_check.tcl``), which stops the
 stage on a negative slack, on the ECO database with the ``clk_f`` hold uncertainty raised to 20
-ps in a copy of the constraints (hold -2.70 ps at FF). The clock simulation on the netlist was first run from a checkout without its git
-metadata, where its ``git status`` line stopped it, and it passed when run again from a git
-checkout on the same netlist.
+ps in a copy of the constraints (hold -2.70 ps at FF). In R13a the clock simulation on the
+netlist was first run from a checkout without its git metadata, where its ``git status`` line
+stopped it, and it passed when run again from a git checkout on the same netlist; in R13 it
+passed at the first run.
 
 Weaknesses we know of
 =====================
 
+- Sign-off's drc check runs its deck on 65 of the die's 325 windows in its default draw (its
+  note in R13, on both databases); runs with seeds 2 and 3 on the ECO's database and seed 2 on release 1.2's passed
+  too, but do not make the whole die judged (run record R13). Its equivalence check notes that it is not a full proof: 2 of
+  release 1.2's 20,322 compare points (``u_tap_window.sq[31]``, ``u_ingress.step_reg[4]``) and 1
+  of the ECO's 20,328 (``u_ingress.step_reg[4]``) rest on 20,000 random cycles.
 - The patched bench chooses the register map from its case folder: with the cases of
   ``tests/cases/eco`` it takes CONTROL values up to 3 as legal, with release 1.2's cases up to 1.
   A run of release 1.3's RTL on release 1.2's folder is therefore judged by release 1.2's map.
@@ -468,10 +475,6 @@ Weaknesses we know of
   full reroutes set. The ECO routes incrementally, and the routing trial moved hold slack by no
   more than 1.04 ps, so the margin is wide, and it takes 136 of the 137 buffers that the cell goal
   leaves. The goal on rerouted nets (634) is scaled from the trial's 59 for 28 nets.
-- Release 1.3 has been built only on a copy of R12's build folder (R13a), with every release 1.2
-  stage reused by its key. The clean rebuild of both releases by one ``make signoff`` from an
-  empty folder (R13) has not been run.
-
 - The flow's stage keys count every variable that make hands to the flow, so a variable given
   on make's command line (another ``NUM_CORES``, for example) makes the flow start again from
   synthesis, and a build folder copied elsewhere did not reuse its stages. ``make signoff`` is

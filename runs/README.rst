@@ -2,14 +2,15 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off run (R12) are
-kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
+One row per run that decided something. The figures of the last whole sign-off runs (R12, and R13 for both
+configurations, which wrote them again unchanged) are kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
 are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
 sign-off's figures, R11a sign-off's timing alone, R11 the flow's own figures and R11c and R12
-sign-off's, and R13a the ECO configuration's sign-off;
+sign-off's, R13a the ECO configuration's sign-off and R13 both configurations' sign-off
+(release 1.2 / release 1.3);
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -56,6 +57,9 @@ R13a  bypass ECO on R12's        GDS, ECO          70,811       74,344 + 149  9,
                                                    RTL)
 R13b  R13a's stage again, from   GDS, views        70,811       74,344 + 149  9,455       +13.7 flow 0.0 flow   +5.8 (FF,     0             0
       a clean checkout                                          74,493 final                                    shift, flow)
+R13   clean build of releases    GDS, both         70,922 /     74,344 /      9,444 /     +13.7 /    0.0        +0.4 (SS) /   0             0
+      1.2 and 1.3, one make      sign-offs,        70,811       74,493 final  9,455       +13.7                 +3.7 (FF),
+      signoff                    release 1.3                                                                    shift
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
