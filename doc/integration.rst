@@ -223,8 +223,9 @@ the envelope source must share this phase. A pulse is one ``clk_f`` cycle of ``s
 and a pulse driven in cycle t asks for a ``clk_q`` rising edge at the start of cycle t + 3, or at
 any multiple of four cycles later. A pulse that agrees with the running phase changes nothing, so
 it can be repeated at any time. A pulse that disagrees stretches one frame by one to three
-cycles. That frame and the next four are lost, no weight is written in them, and no estimate is
-subtracted until the delay line has refilled. The cycle-level rules are in the interface
+cycles. The frames from two cycles after the pulse to the end of the fourth frame after the
+stretched one are lost, no weight is written in them, and no estimate is subtracted from shortly
+after the pulse until the delay line has refilled. The cycle-level rules are in the interface
 description (Sync and lost frames).
 
 Resets
@@ -252,8 +253,8 @@ apply this sequence:
    domain, whatever ``rst_h_n`` and ``rst_q_n`` do.
 2. Release ``rst_f_n``. The divider restarts at a fixed phase.
 3. Send a sync pulse, timed so that it is sampled at the second ``clk_f`` edge after the first edge
-   that samples ``rst_f_n`` high, or later. Envelope words and packets are ignored until a pulse
-   has been seen.
+   that samples ``rst_f_n`` high, or later. For a pulse driven in cycle t, envelope words and
+   packets are taken from the ``clk_q`` edge at the start of cycle t + 7 and ignored before it.
 4. Start the envelope traffic and configure the block by packets. For the first 256 sweep frames
    bank commands are answered BUSY, which STATUS.sweeping shows.
 

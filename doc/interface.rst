@@ -380,10 +380,14 @@ rising edge at the start of cycle t + 3, or at any multiple of four cycles later
 agrees with the running phase changes nothing, so the chip may repeat it. A pulse that disagrees
 holds the frame phase for one, two or three cycles, so that frame is five to seven cycles long.
 Either way the next ``clk_q`` rising edge comes at the start of cycle t + 3 or t + 7, and every
-fourth cycle after it. No clock phase is ever shortened. A second pulse is ignored while a stretch
-is still holding.
+fourth cycle after it. No clock phase is ever shortened. A pulse that holds the phase for n
+cycles makes the block ignore pulses driven in the n - 1 cycles after it. A later pulse is judged
+like any other.
 
-The frame with the stretch and the four after it are lost frames. In a lost frame no bank write
+For a pulse driven in cycle t that disagrees, the lost frames run from cycle t + 2 to the end of
+the fourth frame after the stretched one. Bank accesses presented before cycle t + 2 are made, and
+estimate samples are still subtracted up to the cancelled sample of cycle t + 8. In a lost frame no
+bank write
 is made, whether by LMS, by packet or by the clear sweep, the estimate is invalid and the clear
 sweep does not advance. The delay line restarts its fill count and the tap window loses its valid
 entries, so no window is valid until D + 4 entries written after the stretch are in the delay
@@ -392,10 +396,10 @@ working through lost frames, one word and one response byte per frame, and a str
 holds them longer.
 
 ``synced`` is set at the edge after the one that samples ``sync_in`` high, and it stays set until
-the next ``rst_f_n``. Envelope and configuration words are taken only at ``clk_q`` edges that see
-it set, and the first ``clk_q`` edge that the pulse asks for already does. ``sync_in`` is sampled
-only at edges out of reset, so after ``rst_f_n`` a pulse counts only if it is sampled at edge
-e + 2 or later (see `Resets`_).
+the next ``rst_f_n``. Envelope and configuration words are taken only at ``clk_q`` edges that see it
+set, and the first that does is the ``clk_q`` edge at the start of cycle t + 7. ``sync_in`` is
+sampled only at edges out of reset, so after ``rst_f_n`` a pulse counts only if it is sampled at
+edge e + 2 or later (see `Resets`_).
 
 Resets
 ======

@@ -89,8 +89,8 @@ high or low phase of a divided clock is shortened, and the frame phase repeats r
 
 The edge that starts a stretch loads ``lost_count`` with 5. Each later ``clk_q`` rising edge
 (``cnt`` is 3 and ``stay`` is 0) counts it down to zero. ``frame_lost`` is 1 while
-``lost_count`` is not zero, which covers the frame with the stretch and the four after it. In a
-lost frame:
+``lost_count`` is not zero, which covers the stretched frame from the edge that starts the
+stretch, and the four frames after it. In a lost frame:
 
 - no bank write by LMS, by packet or by the clear sweep is issued,
 - the estimate samples produced are marked invalid,
@@ -652,13 +652,14 @@ Step size bound
 
 The whole loop, from the MAC read of a weight to the first MAC read that sees the update made from
 it, is larger than the 40 cycles above: the read in frame f is written back in frame f + 15 or
-f + 16 and seen from frame f + 17, so d = 17 updates of one weight can be in flight when the
-envelope stays in one bin. A sign-error update has a fixed size, so the loop cannot diverge, but
-with a delay it overshoots for d updates before the error sign turns, and settles into a limit
-cycle of about d steps. We bound that overshoot to a quarter of the weight range: with the
-largest update of a 16-bit basis, (abs(psi_I) + abs(psi_Q)) >>> STEP <= 2^16 >> STEP,
+f + 16, one cycle before the next MAC read of that bank, and seen from frame f + 16, so d = 16
+updates of one weight can be in flight when the envelope stays in one bin. A sign-error update has
+a fixed size, so the loop cannot diverge, but with a delay it overshoots for d updates before the
+error sign turns, and settles into a limit cycle of about d steps. We bound that overshoot to a
+quarter of the weight range: with the largest update of a 16-bit basis,
+(abs(psi_I) + abs(psi_Q)) >>> STEP <= 2^16 >> STEP,
 
-    (d + 1) 2^(16 - STEP) <= 2^14   gives   STEP >= 16 - log2(2^14 / 18) = 6.2
+    (d + 1) 2^(16 - STEP) <= 2^14   gives   STEP >= 16 - log2(2^14 / 17) = 6.1
 
 so the smallest stable STEP is STEP_MIN = 7, and STEP values below it are rejected with RANGE.
 The adaptation test runs at STEP_MIN.
