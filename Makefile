@@ -156,14 +156,14 @@ model-check:
 	$(PYTHON) model/test_model.py
 
 # The committed cases are generated files: they must equal a fresh run of their generator.
-# Release 1.3's cases in tests/cases/eco have a check of their own against the patched generator.
+# Release 1.4's cases in tests/cases/eco have a check of their own against the patched generator.
 .PHONY: cases-check
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases > build/cases.log
 	diff -r -q -x eco tests/cases build/cases
 
-# Release 1.3: the ECO's patches applied to a copy of the RTL, bench, model and design description.
+# Release 1.4: the ECO's patches applied to a copy of the RTL, bench, model and design description.
 # Release 1.2's files stay as they are, so that make still builds its database.
 ECO_SRC     := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
@@ -214,7 +214,7 @@ eco-synth: eco-src
 # flow's final report and GDS. It runs again only when the content of its inputs changes.
 ECO_FLOW    := $(CURDIR)/build/eco/flow
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/vashka_src/base
-ECO_INPUTS  := eco/eco.mk eco/bypass_edit.tcl eco/place_cells.tcl eco/place_timing.tcl eco/route.tcl \
+ECO_INPUTS  := eco/eco.mk eco/edit.tcl eco/place_cells.tcl eco/place_timing.tcl eco/route.tcl \
 	eco/hold.tcl eco/place_buffers.tcl eco/timing_check.tcl eco/chain_report.py \
 	flow/clock_eco_extract.tcl flow/route_check.tcl flow/final.mk flow/final_timing.tcl flow/config.mk \
 	constraints/vashka_src_func.sdc constraints/vashka_src_shift.sdc
@@ -239,7 +239,7 @@ eco-layout: final
 
 .PHONY: eco-layout-steps
 eco-layout-steps:
-	$(ECO_ORFS) -f $(CURDIR)/eco/eco.mk do-eco-bypass
+	$(ECO_ORFS) -f $(CURDIR)/eco/eco.mk do-eco
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 ECO_VIEWS := build/eco/views
@@ -346,7 +346,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 -v \
 		--out $(SIGNOFF_OUT)/bench
 
-# Release 1.3's bench on the patched RTL, with coverage and mutants
+# Release 1.4's bench on the patched RTL, with coverage and mutants
 .PHONY: eco-bench
 eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 -v \
@@ -362,7 +362,7 @@ early: place-gp
 # release run of sign-off is started on its own: a variable on make's command line reaches the
 # flow's stage keys and would start the flow again.
 
-# Release 1.2 and then its ECO, release 1.3, each with its own sign-off configuration and the
+# Release 1.2 and then its ECO, release 1.4, each with its own sign-off configuration and the
 # own checks on its own database.
 ECO_SIGNOFF_CONFIG := signoff/vashka_src_eco.toml
 

@@ -463,9 +463,13 @@ A reset of one domain alone has these effects on the others:
   adapting at the next frame boundary. ``cancel_valid`` keeps following ``us_valid``. Packets are
   treated as described in `Contention and ordering`_.
 
+Estimate samples already in the mixer when the domain enters reset are still subtracted, the last
+on ``cancel_i`` and ``cancel_q`` in cycle r + 6, where r is the first cycle in reset. From cycle
+r + 7 the upstream samples pass unchanged until the pipelines have refilled.
+
 With bypass at 1, ``rst_q_n`` alone clears it: bypass reads 0 from the first cycle in which the
-``clk_q`` domain is in reset, so estimate samples still valid behind the tap window are
-subtracted from the third cycle of that frame, and CONTROL reads 0 after the reset. ``rst_f_n``
+``clk_q`` domain is in reset, so the estimate samples already in the mixer are subtracted from
+the third cycle of that frame up to cycle r + 6, and CONTROL reads 0 after the reset. ``rst_f_n``
 clears bypass and its capture register, and CONTROL reads 0 once words are taken again.
 ``rst_h_n`` alone keeps bypass, and a READ_REG of CONTROL in the first frame after it returns the
 bits held before.

@@ -130,8 +130,9 @@ rst_f_n     divider, all ``clk_f`` logic, the clear sweep restarts (banks zeroed
             domains, whose clocks stop low while it is held and which stay in
             reset for two of their own edges after the clocks restart
 rst_h_n     interpolator stage 2 and stage 1's commutator (``clk_h``)            2 clk_h periods
-rst_q_n     ingress, packet parser and configuration registers, basis,           2 clk_q periods
-            delay-line pointers, fill count, tap window, stage 1 branches
+rst_q_n     ingress, packet parser and configuration registers, basis            2 clk_q periods
+            generator, delay-line pointers, fill count, tap window, stage 1
+            branches
 =========== ==================================================================== =================
 
 The minimum lengths give the synchroniser at least two sampling edges of the domain's own clock
@@ -316,7 +317,10 @@ yet cleared its registers.
 Basis generator
 ===============
 
-Three ``clk_q`` stages, no reset on data. From x[f] (12-bit I and Q):
+Three ``clk_q`` stages, each cleared with the rest of the ``clk_q`` domain. A zero register holds
+the basis of a zero sample, and the delay line writes from the first frame out of reset, so after
+any reset or power-up the delay line takes zero words until the first envelope sample after the
+reset has passed the three stages. From x[f] (12-bit I and Q):
 
 ====== ============================================================================================
 Frame  Register contents
@@ -458,9 +462,12 @@ branches, registered in BR2 at every ``clk_h`` edge:
 
 valid if all four were valid. The ``clk_f`` commutator C (reset ``rst_f_n``) loads BR2's A at the
 end of a cycle with an even frame phase and BR2's B at the end of one with an odd phase. C's
-valid bit is BR2's AND not ``frame_lost`` AND the ``clk_h`` domain not in reset. The last term
-keeps a sample that stage 2 held across ``rst_f_n``, while its clock was stopped, from being
-subtracted after the restart. The estimate stream is C, one sample every cycle.
+valid bit is BR2's AND not ``frame_lost`` AND neither the ``clk_h`` nor the ``clk_q`` domain in
+reset. The ``clk_h`` term keeps a sample that stage 2 held across ``rst_f_n``, while its clock was
+stopped, from being subtracted after the restart. The ``clk_q`` term drops the samples behind the
+tap window once the NCO phase stops, since NCO_FREQ reads 0 while the ``clk_q`` domain is in reset
+and a sample mixed at the stopped phase would add error instead of cancelling it. The estimate
+stream is C, one sample every cycle.
 
 Tracing the A branches, the frame sum of window frame f appears in C in cycle 4f + 37, counting
 cycle 0 as phase 0 of frame 0 and ignoring stretches.
@@ -550,8 +557,9 @@ are the upstream samples until the sweep ends, and then stay so while bypass is 
 Resets with bypass at 1:
 
 - ``rst_q_n`` alone: bypass reads 0 from the first cycle in which the ``clk_q`` domain is in
-  reset, B takes 0 at the end of that cycle, and any estimate samples still valid behind the tap
-  window are subtracted again from the third cycle of that frame. After the reset CONTROL is 0.
+  reset and B takes 0 at the end of that cycle, so the estimate samples already in the mixer are
+  subtracted again from the third cycle of that frame until the pass-through that the interface
+  description gives under Resets. After the reset CONTROL is 0.
 - ``rst_f_n``: B clears at the first ``clk_f`` edge in reset, and bypass reads 0 at once because
   the ``clk_q`` domain is in reset too. After the reset CONTROL and B are 0 and the clear sweep
   runs.

@@ -1,3 +1,4 @@
+diff -ruN a/tb/vashka_src_tb.sv b/tb/vashka_src_tb.sv
 --- a/tb/vashka_src_tb.sv
 +++ b/tb/vashka_src_tb.sv
 @@ -10,6 +10,8 @@
@@ -286,7 +287,7 @@
      if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
 +
-+    // Release 1.3's cases sit in a folder named eco. Release 1.2's register map has no bypass
++    // The ECO's cases sit in a folder named eco. Release 1.2's register map has no bypass
 +    // bit and answers RANGE to CONTROL = 2, so its cases are checked without it.
 +    bypass_present = case_dir == "eco" ||
 +                     (case_dir.len() > 4 && case_dir.substr(case_dir.len() - 4, case_dir.len() - 1) == "/eco");

@@ -89,7 +89,7 @@
 +      "+case_dir=tests/cases/eco +case=adapt",
 +      "+case_dir=tests/cases/eco +case=reset_start,resets,reset_alone,bypass_resets +verilator+rand+reset+2 +verilator+seed+4",
 +      "+case_dir=tests/cases/eco +case=reset_start,reset_all,reset_cross +verilator+rand+reset+2 +verilator+seed+5",
-+      "+case_dir=tests/cases/eco +case=reset_start,sync,bypass_sweep +verilator+rand+reset+2 +verilator+seed+6",
++      "+case_dir=tests/cases/eco +case=reset_start,sync,bypass_sweep,reset_basis,reset_q_nco +verilator+rand+reset+2 +verilator+seed+6",
 +      "+case_dir=tests/cases/eco +case=us_gap,bypass",
 +      "+case_dir=tests/cases/eco +case=bypass_reset_min,bins +verilator+rand+reset+2 +verilator+seed+7",
 +      "+case_dir=tests/cases/eco +case=test_clock"

@@ -1,4 +1,4 @@
-# Bypass ECO on release 1.2's final database, read after the flow's own settings
+# Functional ECO on release 1.2's final database, read after the flow's own settings
 # ECO_START_ODB and ECO_START_CHAINS name release 1.2's final database and its scan chain report.
 # The stage leaves 6_1_fill.odb in this work area's results, for the flow's final report and GDS.
 ECO_DIR := $(PROJECT_DIR)/eco
@@ -14,18 +14,18 @@ export ECO_PORT_OFFSET = 3
 
 ECO_HOLD_SESSIONS = shift:fast shift:slow func:fast func:slow
 
-.PHONY: do-eco-bypass
-do-eco-bypass:
+.PHONY: do-eco
+do-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	rm -f $(OBJECTS_DIR)/eco_* $(REPORTS_DIR)/eco_*
 	# netlist edit and placement
 	(ECO_ODB_IN=$(ECO_START_ODB) ECO_ODB_OUT=$(OBJECTS_DIR)/eco_1_edit.odb ECO_CELLS=$(REPORTS_DIR)/eco_cells.txt \
 		ECO_CHAIN_NEIGHBOURS=$(OBJECTS_DIR)/eco_chain_neighbours.txt \
-		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_DIR)/bypass_edit.tcl) > $(LOG_DIR)/eco_1_edit.log 2>&1 \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_DIR)/edit.tcl) > $(LOG_DIR)/eco_1_edit.log 2>&1 \
 		|| { tail -n 30 $(LOG_DIR)/eco_1_edit.log; exit 1; }
 	python3 $(ECO_DIR)/chain_report.py --report $(ECO_START_CHAINS) \
 		--neighbours $(OBJECTS_DIR)/eco_chain_neighbours.txt --output $(REPORTS_DIR)/scan_chains.rpt
-	# bypass path at placement, slow corner
+	# new paths at placement, slow corner
 	(ECO_ODB=$(OBJECTS_DIR)/eco_1_edit.odb ECO_REPORT=$(REPORTS_DIR)/eco_place_timing.rpt CORNERS=slow \
 		$(OPENROAD_CMD) -no_splash $(ECO_DIR)/place_timing.tcl) > $(LOG_DIR)/eco_1_place_timing.log 2>&1 \
 		|| { tail -n 30 $(LOG_DIR)/eco_1_place_timing.log; exit 1; }

@@ -1,65 +1,4 @@
---- a/model/vashka_model.py
-+++ b/model/vashka_model.py
-@@ -294,6 +294,10 @@
-     def freeze_req(self):
-         return None if self.control is None else self.control & 1
- 
-+    @property
-+    def bypass(self):
-+        return None if self.control is None else self.control >> 1 & 1
-+
-     def sample(self):
-         envelope = AND(self.p_valid, NOT(self.p_cfg), self.p_synced)
-         if envelope == 1:
-@@ -404,7 +408,7 @@
-             elif low in (REG_ID, REG_STATUS):
-                 status = READ_ONLY
-             elif low == REG_CONTROL:
--                status = RANGE if value >> 1 else OK
-+                status = RANGE if value >> 2 else OK
-             elif low == REG_DELAY:
-                 status = OK if 2 <= value <= 1000 else RANGE
-             elif low == REG_STEP:
-@@ -839,6 +843,7 @@
-     def __init__(self):
-         self.u = None
-         self.u_valid = None
-+        self.b = None
-         self.k = None
-         self.k_valid = None
-         self.res_valid = None
-@@ -846,15 +851,20 @@
-     def next(self, top, pins):
-         n = {"u": (signed(pins.us_i, 14), signed(pins.us_q, 14))}
-         mixer = top.nco
-+        estimate_valid = AND(mixer.m_valid, NOT(self.b))
-         if self.u is None:
-             n["k"] = None
-         else:
--            estimate = pick(mixer.m_valid, None if mixer.m is None else (mixer.m[0] >> 2, mixer.m[1] >> 2), (0, 0))
-+            estimate = pick(estimate_valid, None if mixer.m is None else (mixer.m[0] >> 2, mixer.m[1] >> 2), (0, 0))
-             n["k"] = None if estimate is None else (sat14(self.u[0] - estimate[0]), sat14(self.u[1] - estimate[1]))
-+
-+        # CONTROL.bypass reads as 0 while the clk_q domain is in reset
-+        bypass = pick(top.cr.rq2, top.ing.bypass, 0)
-         if top.cr.rf2 == 0:
--            n.update(u_valid=0, k_valid=0, res_valid=0)
-+            n.update(u_valid=0, b=0, k_valid=0, res_valid=0)
-         else:
--            n.update(u_valid=pins.us_valid, k_valid=self.u_valid, res_valid=AND(self.u_valid, mixer.m_valid))
-+            n.update(u_valid=pins.us_valid, b=bypass, k_valid=self.u_valid,
-+                     res_valid=AND(self.u_valid, estimate_valid))
-         return n
- 
- 
-@@ -1170,6 +1180,7 @@
-             "C": pair(self.i2.c, self.i2.c_valid),
-             "M": pair(self.nco.m, self.nco.m_valid),
-             "K": pair(self.sub.k, self.sub.res_valid),
-+            "B": "x" if self.sub.b is None else str(self.sub.b),
-             "E": pair(lms.e, lms.e_valid),
-             "freeze": STATE_NAMES.get(lms.state, "x"),
-             "sweep": "x" if we.sweeping is None else "%d/%s" % (we.sweeping, we.sweep_bin),
+diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -36,7 +36,7 @@
@@ -71,7 +10,7 @@
                  "parser", "rsp")
  
  
-@@ -155,6 +155,7 @@
+@@ -155,10 +155,13 @@
          self.t = 0
          self.frame_start = True
          self.responses = []
@@ -79,7 +18,33 @@
          self.events = []
          self.figures = {}
          self.deferred = 0
-@@ -216,6 +217,7 @@
+         self.us_random = False
++        self.us_zero = False
++        self.env_force = None
+         self.idle_rsp_data = False
+ 
+     # per-cycle machinery
+@@ -168,7 +171,9 @@
+ 
+     def choose_env(self):
+         rng = self.rng
+-        if self.words and not (self.interleave and rng.random() < self.interleave and self.env_on):
++        if self.env_force is not None:
++            self.env_pins, self.env_force = self.env_force, None
++        elif self.words and not (self.interleave and rng.random() < self.interleave and self.env_on):
+             byte, start = self.words.popleft()
+             env_i = byte | start << 8 | rng.randrange(8) << 9
+             self.env_pins = (1, 1, env_i, rng.randrange(4096))
+@@ -208,6 +213,8 @@
+             pins.us_valid = int(self.rng.random() < 0.75)
+             us_i = self.rng.randrange(-8192, 8192)
+             us_q = self.rng.randrange(-8192, 8192)
++        if self.us_zero:
++            us_i = us_q = 0
+         pins.us_i = us_i & 0x3FFF
+         pins.us_q = us_q & 0x3FFF
+         self.us.append((us_i, us_q))
+@@ -216,6 +223,7 @@
          self.stim.append(pins.encode())
          self.exp.append(out.exp_word(self.idle_rsp_data))
          self.outs.append(out)
@@ -87,7 +52,7 @@
          self.t += 1
  
          # state of the coming cycle, as the script sees it
-@@ -488,7 +490,7 @@
+@@ -488,7 +496,7 @@
      yield from d.transact(read_reg(6), vm.BAD_ADDRESS)
      for address, value in ((vm.REG_DELAY, 1), (vm.REG_DELAY, 1001), (vm.REG_DELAY, 0xFFFFFFFF),
                             (vm.REG_STEP, vm.STEP_MIN - 1), (vm.REG_STEP, 16), (vm.REG_STEP, 0x80000007),
@@ -96,7 +61,7 @@
          yield from d.set_reg(address, value, vm.RANGE)
      for address, value in ((vm.REG_DELAY, 2), (vm.REG_STEP, vm.STEP_MIN), (vm.REG_CONTROL, 0)):
          got = yield from d.get_reg(address)
-@@ -497,6 +499,14 @@
+@@ -497,6 +505,14 @@
      yield from d.set_reg(vm.REG_STATUS, 0x7F, vm.READ_ONLY)
      d.note("BAD_OPCODE, BAD_ADDRESS, RANGE (registers kept) and READ_ONLY")
  
@@ -111,7 +76,7 @@
      # framing: a word without its start bit
      yield from d.wait_until(lambda: d.block.ing.state == vm.IDLE)
      d.queue_words([(0x21, 0), (0x55, 0)])
-@@ -714,13 +724,13 @@
+@@ -714,13 +730,13 @@
      yield from d.reset_pulse({pin: length})
  
  
@@ -127,7 +92,7 @@
  
  
  def case_resets(d):
-@@ -1133,6 +1143,262 @@
+@@ -1133,6 +1149,334 @@
      yield from d.wait(100)
  
  
@@ -387,10 +352,82 @@
 +    yield from d.wait(200)
 +
 +
++
++# Reset faults at the cancelled output
++
++def case_reset_basis(d):
++    yield from d.power_up()
++    yield from start_traffic(d, 6, 8)
++    yield from d.sweep_done()
++    yield from d.wait(400)
++    d.note("clear sweep done, adapting")
++
++    # one envelope sample into the port register, then rst_f_n while it is held there
++    sample = (1500, -900)
++    yield from d.wait_until(lambda: d.frame_start)
++    d.env_on = False
++    d.env_force = (1, 0, sample[0] & 0xFFF, sample[1] & 0xFFF)
++    yield
++    yield from d.wait_until(lambda: d.frame_start)
++    assert (d.block.ing.p_i, d.block.ing.p_q) == (sample[0] & 0xFFF, sample[1] & 0xFFF)
++    d.us_zero = True
++    d.note("rst_f_n low for 4 cycles with (%d, %d) in the envelope port register" % sample)
++    yield from d.reset_pulse({"rst_f_n": 4})
++    yield from d.wait_until(lambda: d.block.cr.rq2 == 1)
++    yield from d.sync(2)
++    d.note("sync pulse in agreement, upstream samples 0 and no envelope sample from here on")
++
++    yield from d.set_reg(vm.REG_DELAY, 1000)
++    assert d.block.we.sweeping == 1, "%s: DELAY written after the clear sweep" % d.name
++    yield from d.sweep_done()
++    yield from d.set_reg(vm.REG_CONTROL, FREEZE)
++    status = 0
++    while not status & 1:
++        status = yield from d.get_reg(vm.REG_STATUS)
++    bin_ = vm.isqrt_bin(vm.basis(*sample))
++    yield from d.transact(write_weight(3, bin_, weight_word((1.0, 0.0), (0.0, 0.0))))
++    d.note("DELAY 1000, frozen, bank 3 bin %d holds w3 = (16384, 0)" % bin_)
++
++    # every cancelled sample is 0 once the window fills
++    first = d.t
++    yield from d.wait_until(lambda: d.block.tw.window_valid == 1, timeout=8000)
++    d.note("window valid again")
++    yield from d.wait_frames(60)
++    for t in range(first, d.t):
++        out = d.outs[t]
++        assert out.cancel_valid == 1 and (out.cancel_i, out.cancel_q) == (0, 0), "%s: cycle %d" % (d.name, t)
++    estimated = sum(d.res_valid[first:d.t])
++    assert estimated > 100, "%s: only %d samples with an estimate" % (d.name, estimated)
++    d.figures["cancelled samples at 0 with an estimate"] = estimated
++
++
++def case_reset_q_nco(d):
++    yield from d.power_up()
++    yield from start_traffic(d, 6, 8, nco=0x4CCCCCCD)
++    yield from d.sweep_done()
++    yield from d.wait(1200)
++    d.note("clear sweep done, adapting at NCO_FREQ 0x4CCCCCCD")
++    for phase in range(4):
++        yield from in_phase(d, phase)
++        assert d.block.tw.window_valid == 1 and d.block.i2.c_valid == 1, "%s: no estimate at cycle %d" % (d.name, d.t)
++        begin = d.t
++        yield from d.reset_pulse({"rst_q_n": 8})
++        yield from d.wait_until(lambda: d.block.cr.rq2 == 1)
++        yield from d.wait(60)
++
++        # r is the first cycle in reset; the estimate of cycle r is the last one subtracted
++        r = d.clk_q_reset_n.index(0, begin)
++        assert all(subtracted(d, t) for t in range(r - 8, r + 7)), "%s: estimate missing before r + 7" % d.name
++        check_passed(d, r + 7, d.t)
++        d.note("rst_q_n low for 8 cycles from a phase %d cycle, r = %d, passed from r + 7" % (phase, r))
++        yield from d.wait_until(lambda: d.block.tw.window_valid == 1)
++        yield from d.wait(400)
++
++
  CASES = collections.OrderedDict()
  CASES["workload"] = (case_workload, 101, "echo", "Sustained traffic with adaptation from packet-loaded weights.")
  CASES["packets"] = (case_packets, 102, "wide", "Register and bank packets, every status code, sticky STATUS bits.")
-@@ -1151,6 +1417,15 @@
+@@ -1151,6 +1495,19 @@
  CASES["sync"] = (case_sync, 109, "echo", "Sync pulses at every phase, a weight write pending across lost frames.")
  CASES["us_gap"] = (case_us_gap, 110, "echo", "A long us_valid gap during adaptation.")
  CASES["bins"] = (case_bins, 111, "wide", "Adaptation at STEP_MIN over every bin and its edges, echo differing by bin.")
@@ -403,10 +440,14 @@
 +CASES["bypass_reset_min"] = (case_bypass_reset_min, 119, "echo",
 +                             "From the random start state, each reset and all together at their minimum length "
 +                             "with bypass at 1.")
++CASES["reset_basis"] = (case_reset_basis, 120, "echo",
++                        "rst_f_n with an envelope sample in the port register, no sample after it, D 1000.")
++CASES["reset_q_nco"] = (case_reset_q_nco, 121, "echo",
++                        "rst_q_n alone for 8 cycles in every phase, NCO at 300 MHz, estimate stopped from r + 7.")
  
  PLANT_WORDS = {"bins": bin_echo_words()}
  
-@@ -1160,12 +1435,18 @@
+@@ -1160,12 +1517,18 @@
      driver = Driver(name, seed, envelope, e_valid_at_write=e_valid_at_write,
                      plant_word=PLANT_WORDS.get(name, ECHO_WORD))
      driver.res_valid = []
@@ -425,7 +466,7 @@
          if tracer is not None:
              tracer(model, out, activity)
  
-@@ -1199,12 +1480,12 @@
+@@ -1199,12 +1562,12 @@
          if not args.no_write:
              driver.write(description, args.out)
          total += driver.t
@@ -440,9 +481,10 @@
  
  
  if __name__ == "__main__":
+diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -331,6 +331,148 @@
+@@ -331,6 +331,174 @@
      assert replies[1] == [0x13] and replies[2] == [0x45] and replies[3] == [0x71]
  
  
@@ -588,6 +630,117 @@
 +    assert control == 0 and history[0][2] == 1 and {cycle[2] for cycle in history[1:]} == {0}, history
 +
 +
++
++def test_basis_in_reset():
++    # every basis stage reads 0 after a clk_q edge in reset, whatever the port register holds
++    top = FakeTop()
++    top.ing.sample = lambda: (1500, -900)
++    basis = vm.BasisGen()
++    basis.commit({"s1": (7, 7, 98), "s2": (7, 7, 1, 1, 1), "psi": (5, 5, 5, 5)})
++    top.cr.rq2 = 0
++    basis.commit(basis.next(top))
++    assert (basis.s1, basis.s2, basis.psi) == ((0, 0, 0), (0, 0, 0, 0, 0), vm.ZERO_WORD)
++    top.cr.rq2 = 1
++    for _ in range(3):
++        basis.commit(basis.next(top))
++    assert basis.psi == vm.basis(1500, -900)
++
++
++def test_estimate_in_clk_q_reset():
++    # C's valid bit falls at the first clk_f edge that sees the clk_q domain in reset
++    top = FakeTop()
++    top.cr.rf2, top.cr.rh2, top.cr.phase = 1, 1, 0
++    stage = vm.InterpStage2()
++    stage.br2_a, stage.br2_b, stage.br2_valid = (100, -100), (50, -50), 1
++    for rq2, valid in ((1, 1), (0, 0)):
++        top.cr.rq2 = rq2
++        assert stage.next_f(top)["c_valid"] == valid, rq2
++
  if __name__ == "__main__":
      failed = 0
      for name, test in sorted(globals().items()):
+diff -ruN a/model/vashka_model.py b/model/vashka_model.py
+--- a/model/vashka_model.py
++++ b/model/vashka_model.py
+@@ -294,6 +294,10 @@
+     def freeze_req(self):
+         return None if self.control is None else self.control & 1
+ 
++    @property
++    def bypass(self):
++        return None if self.control is None else self.control >> 1 & 1
++
+     def sample(self):
+         envelope = AND(self.p_valid, NOT(self.p_cfg), self.p_synced)
+         if envelope == 1:
+@@ -404,7 +408,7 @@
+             elif low in (REG_ID, REG_STATUS):
+                 status = READ_ONLY
+             elif low == REG_CONTROL:
+-                status = RANGE if value >> 1 else OK
++                status = RANGE if value >> 2 else OK
+             elif low == REG_DELAY:
+                 status = OK if 2 <= value <= 1000 else RANGE
+             elif low == REG_STEP:
+@@ -463,6 +467,8 @@
+         self.psi = None
+ 
+     def next(self, top):
++        if top.cr.rq2 == 0:
++            return {"s1": (0, 0, 0), "s2": (0, 0, 0, 0, 0), "psi": (0, 0, 0, 0)}
+         n = {}
+         x = top.ing.sample()
+         n["s1"] = None if x is None else (x[0], x[1], x[0] * x[0] + x[1] * x[1])
+@@ -772,8 +778,10 @@
+         even = None if phase is None else 1 - (phase & 1)
+         n = {"c": pick(even, self.br2_a, self.br2_b)}
+         # BR2 counts only while the clk_h domain is out of reset, so a sample that stage 2 held
+-        # across rst_f_n, while its clock was stopped, is not taken after the restart.
+-        n["c_valid"] = 0 if top.cr.rf2 == 0 else AND(self.br2_valid, NOT(top.cr.frame_lost), top.cr.rh2)
++        # across rst_f_n, while its clock was stopped, is not taken after the restart. The clk_q
++        # reset stops the NCO phase, so samples mixed meanwhile are not taken either.
++        n["c_valid"] = 0 if top.cr.rf2 == 0 else AND(self.br2_valid, NOT(top.cr.frame_lost), top.cr.rh2,
++                                                     top.cr.rq2)
+         return n
+ 
+ 
+@@ -839,6 +847,7 @@
+     def __init__(self):
+         self.u = None
+         self.u_valid = None
++        self.b = None
+         self.k = None
+         self.k_valid = None
+         self.res_valid = None
+@@ -846,15 +855,20 @@
+     def next(self, top, pins):
+         n = {"u": (signed(pins.us_i, 14), signed(pins.us_q, 14))}
+         mixer = top.nco
++        estimate_valid = AND(mixer.m_valid, NOT(self.b))
+         if self.u is None:
+             n["k"] = None
+         else:
+-            estimate = pick(mixer.m_valid, None if mixer.m is None else (mixer.m[0] >> 2, mixer.m[1] >> 2), (0, 0))
++            estimate = pick(estimate_valid, None if mixer.m is None else (mixer.m[0] >> 2, mixer.m[1] >> 2), (0, 0))
+             n["k"] = None if estimate is None else (sat14(self.u[0] - estimate[0]), sat14(self.u[1] - estimate[1]))
++
++        # CONTROL.bypass reads as 0 while the clk_q domain is in reset
++        bypass = pick(top.cr.rq2, top.ing.bypass, 0)
+         if top.cr.rf2 == 0:
+-            n.update(u_valid=0, k_valid=0, res_valid=0)
++            n.update(u_valid=0, b=0, k_valid=0, res_valid=0)
+         else:
+-            n.update(u_valid=pins.us_valid, k_valid=self.u_valid, res_valid=AND(self.u_valid, mixer.m_valid))
++            n.update(u_valid=pins.us_valid, b=bypass, k_valid=self.u_valid,
++                     res_valid=AND(self.u_valid, estimate_valid))
+         return n
+ 
+ 
+@@ -1170,6 +1184,7 @@
+             "C": pair(self.i2.c, self.i2.c_valid),
+             "M": pair(self.nco.m, self.nco.m_valid),
+             "K": pair(self.sub.k, self.sub.res_valid),
++            "B": "x" if self.sub.b is None else str(self.sub.b),
+             "E": pair(lms.e, lms.e_valid),
+             "freeze": STATE_NAMES.get(lms.state, "x"),
+             "sweep": "x" if we.sweeping is None else "%d/%s" % (we.sweeping, we.sweep_bin),

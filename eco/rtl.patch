@@ -1,3 +1,74 @@
+diff -ruN a/rtl/basis_gen.sv b/rtl/basis_gen.sv
+--- a/rtl/basis_gen.sv
++++ b/rtl/basis_gen.sv
+@@ -1,6 +1,9 @@
+-// Third- and fifth-order basis products of the envelope, three clk_q stages
++// Third- and fifth-order basis products of the envelope, three clk_q stages. Every stage clears
++// with the clk_q domain, because the delay line writes basis_word from the first frame after a
++// restart and a word from before the reset must not reach a tap.
+ module basis_gen (
+   input  logic        clk,
++  input  logic        rst_n,
+   input  logic [11:0] sample_i,
+   input  logic [11:0] sample_q,
+   output logic [63:0] basis_word
+@@ -27,9 +30,15 @@
+   assign square_q = $signed(sample_q) * $signed(sample_q);
+ 
+   always_ff @(posedge clk) begin
+-    s1_i <= sample_i;
+-    s1_q <= sample_q;
+-    s1_m2 <= square_i + square_q;
++    if (!rst_n) begin
++      s1_i <= '0;
++      s1_q <= '0;
++      s1_m2 <= '0;
++    end else begin
++      s1_i <= sample_i;
++      s1_q <= sample_q;
++      s1_m2 <= square_i + square_q;
++    end
+   end
+ 
+   // Stage 2, third order and fourth power
+@@ -40,11 +49,19 @@
+   assign m2_squared = s1_m2 * s1_m2;
+ 
+   always_ff @(posedge clk) begin
+-    s2_i <= s1_i;
+-    s2_q <= s1_q;
+-    s2_psi1_i <= 16'(p1_i >>> 19);
+-    s2_psi1_q <= 16'(p1_q >>> 19);
+-    s2_m4 <= 25'(m2_squared >> 22);
++    if (!rst_n) begin
++      s2_i <= '0;
++      s2_q <= '0;
++      s2_psi1_i <= '0;
++      s2_psi1_q <= '0;
++      s2_m4 <= '0;
++    end else begin
++      s2_i <= s1_i;
++      s2_q <= s1_q;
++      s2_psi1_i <= 16'(p1_i >>> 19);
++      s2_psi1_q <= 16'(p1_q >>> 19);
++      s2_m4 <= 25'(m2_squared >> 22);
++    end
+   end
+ 
+   // Stage 3, fifth order
+@@ -53,7 +70,11 @@
+   assign p2_q = s2_q * $signed({1'b0, s2_m4});
+ 
+   always_ff @(posedge clk) begin
+-    basis_word <= {16'(p2_q >>> 21), 16'(p2_i >>> 21), s2_psi1_q, s2_psi1_i};
++    if (!rst_n) begin
++      basis_word <= '0;
++    end else begin
++      basis_word <= {16'(p2_q >>> 21), 16'(p2_i >>> 21), s2_psi1_q, s2_psi1_i};
++    end
+   end
+ 
+ endmodule
 diff -ruN a/rtl/ingress.sv b/rtl/ingress.sv
 --- a/rtl/ingress.sv
 +++ b/rtl/ingress.sv
@@ -61,6 +132,36 @@ diff -ruN a/rtl/ingress.sv b/rtl/ingress.sv
    assign step = rst_n ? step_reg : 5'd10;
  
  endmodule
+diff -ruN a/rtl/interp_stage2.sv b/rtl/interp_stage2.sv
+--- a/rtl/interp_stage2.sv
++++ b/rtl/interp_stage2.sv
+@@ -1,12 +1,15 @@
+ // Second halfband interpolator, 500 MS/s to 1 GS/s. Z1 and three delayed copies feed the
+ // branch register on clk_h, and the clk_f commutator takes the centre sample (A) at the end
+ // of even phases and the four-tap midpoint (B) at the end of odd ones. A sample is valid only
+-// while the clk_h domain is out of reset, because BR2 keeps its last value while rst_f_n
+-// stops clk_h, and that value must not be subtracted after the restart.
++// while the clk_h and clk_q domains are out of reset. BR2 keeps its last value while rst_f_n
++// stops clk_h, and that value must not be subtracted after the restart. While the clk_q domain
++// is in reset the NCO phase stands still, so the samples behind the tap window would be mixed
++// at the wrong phase.
+ module interp_stage2 (
+   input  logic        clk_h,
+   input  logic        clk,
+   input  logic        rst_h_n,
++  input  logic        rst_q_n,
+   input  logic        rst_n,
+   input  logic [1:0]  frame_phase,
+   input  logic        frame_lost,
+@@ -100,7 +103,7 @@
+     if (!rst_n) begin
+       est_valid <= 1'b0;
+     end else begin
+-      est_valid <= branch_valid && !frame_lost && rst_h_n;
++      est_valid <= branch_valid && !frame_lost && rst_h_n && rst_q_n;
+     end
+   end
+ 
 diff -ruN a/rtl/subtractor.sv b/rtl/subtractor.sv
 --- a/rtl/subtractor.sv
 +++ b/rtl/subtractor.sv
@@ -141,7 +242,23 @@ diff -ruN a/rtl/vashka_src.sv b/rtl/vashka_src.sv
      .bank_req(bank_req),
      .bank_req_write(bank_req_write),
      .bank_req_bank(bank_req_bank),
-@@ -278,6 +280,7 @@
+@@ -170,6 +172,7 @@
+ 
+   basis_gen u_basis_gen (
+     .clk(clk_q_root),
++    .rst_n(rst_q_sync_n),
+     .sample_i(sample_i),
+     .sample_q(sample_q),
+     .basis_word(basis_word)
+@@ -244,6 +247,7 @@
+     .clk_h(clk_h_root),
+     .clk(clk_f_root),
+     .rst_h_n(rst_h_sync_n),
++    .rst_q_n(rst_q_sync_n),
+     .rst_n(rst_f_sync_n),
+     .frame_phase(frame_phase),
+     .frame_lost(frame_lost),
+@@ -278,6 +282,7 @@
      .mix_i(mix_i),
      .mix_q(mix_q),
      .mix_valid(mix_valid),

@@ -3,7 +3,7 @@ name = "vashka_src_eco"
 design = "build/eco/src/design.json"
 patience = 4
 
-# Release 1.3 is a functional ECO on release 1.2's final database. Its design is the copy of the
+# Release 1.4 is a functional ECO on release 1.2's final database. Its design is the copy of the
 # RTL, bench and model with the patches of eco/ applied, and equivalence compares its netlist with
 # a synthesis of that patched RTL.
 [files]
@@ -78,7 +78,7 @@ committed = "views/vashka_src.lef"
 built = "build/eco/views/vashka_src.lef"
 
 # The pin table's clock insertion figures change with the added clk_f sink, so the table is
-# release 1.3's own; make eco-pins-check holds its pin rows to release 1.2's.
+# release 1.4's own; make eco-pins-check holds its pin rows to release 1.2's.
 [[rebuilt]]
 committed = "views/eco/vashka_src.pins"
 built = "build/eco/views/vashka_src.pins"
@@ -99,7 +99,7 @@ built = "build/eco/views/vashka_src_func.sdc"
 committed = "views/eco/vashka_src_shift.sdc"
 built = "build/eco/views/vashka_src_shift.sdc"
 
-# Mutants of the bypass logic that the bench must catch
+# Mutants of the bypass logic and of the clears with the clk_q domain that the bench must catch
 [[fault]]
 patch = "tests/faults_eco/ingress_control_readback.patch"
 fails = "bench"
@@ -110,4 +110,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults_eco/subtractor_residual_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_eco/basis_gen_reset_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults_eco/interp_stage2_clk_q_ungated.patch"
 fails = "bench"

@@ -1,4 +1,5 @@
-# Netlist edit and placement of the bypass ECO on release 1.2's final database
+# Netlist edit and placement of the ECO on release 1.2's final database: the bypass, and the clear
+# of the basis generator and of the estimate's valid bit with the clk_q domain
 # The registers and nets are found by name and connection. Every new cell goes into free or filler
 # sites next to its loads with one free site on each side, and no cell of the start database moves.
 
@@ -530,11 +531,128 @@ foreach inst $new_cells {
     place_near $inst $x $y
   }
 }
+
+# Nets of the synchronised clk_q reset behind buffers and inverters, each as net, polarity (1 for
+# rst_q_sync_n, 0 for its inverse) and the place of its driver
+proc reset_tree { net polarity } {
+  set nets [list [list $net $polarity [[driver $net] getInst]]]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      lappend nets {*}[reset_tree [output_net $inst] $polarity]
+    } elseif { [is_inverter $inst] } {
+      lappend nets {*}[reset_tree [output_net $inst] [expr { 1 - $polarity }]]
+    }
+  }
+  return $nets
+}
+
+proc nearest_reset { x y } {
+  global reset_nets
+  set best ""
+  set best_distance 1e18
+  foreach entry $reset_nets {
+    lassign [[lindex $entry 2] getLocation] nx ny
+    set distance [expr { abs($nx - $x) + abs($ny - $y) }]
+    if { $distance < $best_distance } {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A new rst_q_sync_n net near X Y, from the nearest net of the reset tree through a buffer or an
+# inverter as its polarity needs
+proc reset_leaf { name x y } {
+  lassign [nearest_reset $x $y] net polarity
+  set master [expr { $polarity ? "BUFx2_ASAP7_75t_L" : "INVx2_ASAP7_75t_L" }]
+  set inst [new_cell $master $name]
+  connect $inst A $net
+  set out [new_net ${name}_out]
+  connect $inst Y $out
+  place_near $inst $x $y
+  return $out
+}
+
+set reset_sync [find_inst {u_clock_reset.u_rst_q_sync.sync_stage\[2\]$_DFF_PN0_}]
+set reset_nets [reset_tree [pin_net $reset_sync QN] 0]
+utl::info FLW 958 "clk_q reset tree of [llength $reset_nets] nets"
+
+# Basis generator registers, in groups of at most 16 by place, each group with a reset leaf of its own
+set basis_registers {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_basis_gen\.(s1_|s2_|basis_word)} [$inst getName]] && [is_sequential $inst] } {
+    lappend basis_registers $inst
+  }
+}
+if { [llength $basis_registers] < 150 } {
+  error "ECO: found [llength $basis_registers] basis generator registers"
+}
+
+proc split_by_place { registers } {
+  if { [llength $registers] <= 16 } {
+    return [list $registers]
+  }
+  set xs [lmap inst $registers { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $registers { lindex [$inst getLocation] 1 }]
+  set spread_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set spread_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $spread_x >= $spread_y ? 0 : 1 }]
+  set keyed [lmap inst $registers { list [lindex [$inst getLocation] $axis] [$inst getName] $inst }]
+  set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] { lindex $entry 2 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_place [lrange $sorted 0 [expr { $half - 1 }]]] \
+    [split_by_place [lrange $sorted $half end]]]
+}
+
+set group_index 0
+set clear_index 0
+foreach group [split_by_place $basis_registers] {
+  incr group_index
+  set sum_x 0
+  set sum_y 0
+  foreach register $group {
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr { $sum_x / [llength $group] }]
+  set centre_y [expr { $sum_y / [llength $group] }]
+  set leaf [reset_leaf eco_basis_reset_$group_index $centre_x $centre_y]
+  foreach register $group {
+    incr clear_index
+    set clear [new_cell AND2x2_ASAP7_75t_L eco_basis_clear_$clear_index]
+    connect $clear A [pin_net $register D]
+    connect $clear B $leaf
+    set next [new_net [$clear getName]_out]
+    connect $clear Y $next
+    connect $register D $next
+    lassign [$register getLocation] x y
+    place_near $clear $x $y
+  }
+}
+utl::info FLW 959 "[llength $basis_registers] basis generator registers clear with the clk_q domain, $group_index reset leaves"
+
+# Estimate valid bit of the commutator: also low while the clk_q domain is in reset
+set estimate_valid [find_inst {u_interp_stage2.est_valid$_SDFF_PN0_}]
+lassign [$estimate_valid getLocation] x y
+set leaf [reset_leaf eco_estimate_reset $x $y]
+set gate [new_cell AND2x2_ASAP7_75t_L eco_estimate_clear]
+connect $gate A [pin_net $estimate_valid D]
+connect $gate B $leaf
+set next [new_net eco_estimate_clear_out]
+connect $gate Y $next
+connect $estimate_valid D $next
+place_near $gate $x $y
 global_connect
 
 # Reports
 set report [open $::env(ECO_CELLS) w]
-puts $report "# Cells added by the bypass ECO: name, cell, x and y of the lower left corner (um)"
+puts $report "# Cells added by the ECO: name, cell, x and y of the lower left corner (um)"
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
   puts $report [format "%-44s %-22s %8.3f %8.3f" [$inst getName] [master_name $inst] \
