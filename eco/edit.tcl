@@ -565,13 +565,11 @@ proc nearest_reset { x y } {
   return $best
 }
 
-# A new rst_q_sync_n net near X Y, from the nearest net of the reset tree through a buffer or an
-# inverter as its polarity needs
-proc reset_leaf { name x y } {
-  lassign [nearest_reset $x $y] net polarity
-  set master [expr { $polarity ? "BUFx2_ASAP7_75t_L" : "INVx2_ASAP7_75t_L" }]
+# A new rst_q_sync_n net near X Y, driven from SOURCE of POLARITY through a buffer or an inverter
+proc reset_buffer { name source polarity x y { size 2 } } {
+  set master [expr { $polarity ? "BUFx${size}_ASAP7_75t_L" : "INVx${size}_ASAP7_75t_L" }]
   set inst [new_cell $master $name]
-  connect $inst A $net
+  connect $inst A $source
   set out [new_net ${name}_out]
   connect $inst Y $out
   place_near $inst $x $y
@@ -609,6 +607,19 @@ proc split_by_place { registers } {
     [split_by_place [lrange $sorted $half end]]]
 }
 
+# One root at the middle of the basis registers feeds the leaves, so the reset tree takes one load
+set sum_x 0
+set sum_y 0
+foreach register $basis_registers {
+  lassign [$register getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr { $sum_x / [llength $basis_registers] }]
+set centre_y [expr { $sum_y / [llength $basis_registers] }]
+lassign [nearest_reset $centre_x $centre_y] net polarity
+set root [reset_buffer eco_basis_reset_root $net $polarity $centre_x $centre_y [expr { $polarity ? 4 : 3 }]]
+
 set group_index 0
 set clear_index 0
 foreach group [split_by_place $basis_registers] {
@@ -622,7 +633,7 @@ foreach group [split_by_place $basis_registers] {
   }
   set centre_x [expr { $sum_x / [llength $group] }]
   set centre_y [expr { $sum_y / [llength $group] }]
-  set leaf [reset_leaf eco_basis_reset_$group_index $centre_x $centre_y]
+  set leaf [reset_buffer eco_basis_reset_$group_index $root 1 $centre_x $centre_y]
   foreach register $group {
     incr clear_index
     set clear [new_cell AND2x2_ASAP7_75t_L eco_basis_clear_$clear_index]
@@ -640,7 +651,8 @@ utl::info FLW 959 "[llength $basis_registers] basis generator registers clear wi
 # Estimate valid bit of the commutator: also low while the clk_q domain is in reset
 set estimate_valid [find_inst {u_interp_stage2.est_valid$_SDFF_PN0_}]
 lassign [$estimate_valid getLocation] x y
-set leaf [reset_leaf eco_estimate_reset $x $y]
+lassign [nearest_reset $x $y] net polarity
+set leaf [reset_buffer eco_estimate_reset $net $polarity $x $y]
 set gate [new_cell AND2x2_ASAP7_75t_L eco_estimate_clear]
 connect $gate A [pin_net $estimate_valid D]
 connect $gate B $leaf
