@@ -180,6 +180,11 @@ eco-src:
 	done
 	if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "rejected hunks in $(ECO_SRC)"; exit 1; fi
 
+# The patched model's own tests, those of the bypass and of the clears included
+.PHONY: eco-model-check
+eco-model-check: eco-src
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+
 .PHONY: eco-cases-check
 eco-cases-check: eco-src
 	rm -rf build/eco/cases
@@ -400,11 +405,11 @@ ECO_PINS ?= $(ECO_VIEWS)/vashka_src.pins
 eco-pins-check:
 	@test -f $(ECO_PINS) || { echo "FAIL: $(ECO_PINS) is not there"; exit 1; }
 	@sed '/insertion delay/,$$d' views/vashka_src.pins > build/eco/pins_release_1_2.txt
-	@sed '/insertion delay/,$$d' $(ECO_PINS) > build/eco/pins_release_1_3.txt
-	@grep -q '^clk_f ' build/eco/pins_release_1_3.txt || { echo "FAIL: no pin rows in $(ECO_PINS)"; exit 1; }
-	@diff build/eco/pins_release_1_2.txt build/eco/pins_release_1_3.txt \
+	@sed '/insertion delay/,$$d' $(ECO_PINS) > build/eco/pins_eco.txt
+	@grep -q '^clk_f ' build/eco/pins_eco.txt || { echo "FAIL: no pin rows in $(ECO_PINS)"; exit 1; }
+	@diff build/eco/pins_release_1_2.txt build/eco/pins_eco.txt \
 		|| { echo "FAIL: the ECO's pin rows differ from release 1.2's"; exit 1; }
-	@echo "PASS: the ECO's $$(grep -c ' input \| output \| inout ' build/eco/pins_release_1_3.txt) pin rows equal release 1.2's"
+	@echo "PASS: the ECO's $$(grep -c ' input \| output \| inout ' build/eco/pins_eco.txt) pin rows equal release 1.2's"
 
 # The own checks that apply to a layout or netlist, on the ECO's database, and the loop latency
 # and unknown-value simulations on the patched RTL. The clock simulation of the clock and reset unit

@@ -92,7 +92,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  def case_resets(d):
-@@ -1133,6 +1149,334 @@
+@@ -1133,6 +1149,335 @@
      yield from d.wait(100)
  
  
@@ -352,7 +352,6 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    yield from d.wait(200)
 +
 +
-+
 +# Reset faults at the cancelled output
 +
 +def case_reset_basis(d):
@@ -409,7 +408,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    d.note("clear sweep done, adapting at NCO_FREQ 0x4CCCCCCD")
 +    for phase in range(4):
 +        yield from in_phase(d, phase)
-+        assert d.block.tw.window_valid == 1 and d.block.i2.c_valid == 1, "%s: no estimate at cycle %d" % (d.name, d.t)
++        assert d.block.tw.window_valid == 1 and d.block.i2.c_valid == 1, \
++            "%s: no estimate at cycle %d" % (d.name, d.t)
 +        begin = d.t
 +        yield from d.reset_pulse({"rst_q_n": 8})
 +        yield from d.wait_until(lambda: d.block.cr.rq2 == 1)
@@ -417,7 +417,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +
 +        # r is the first cycle in reset; the estimate of cycle r is the last one subtracted
 +        r = d.clk_q_reset_n.index(0, begin)
-+        assert all(subtracted(d, t) for t in range(r - 8, r + 7)), "%s: estimate missing before r + 7" % d.name
++        assert all(subtracted(d, t) for t in range(r - 8, r + 7)), \
++            "%s: estimate missing before r + 7" % d.name
 +        check_passed(d, r + 7, d.t)
 +        d.note("rst_q_n low for 8 cycles from a phase %d cycle, r = %d, passed from r + 7" % (phase, r))
 +        yield from d.wait_until(lambda: d.block.tw.window_valid == 1)
@@ -427,7 +428,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  CASES = collections.OrderedDict()
  CASES["workload"] = (case_workload, 101, "echo", "Sustained traffic with adaptation from packet-loaded weights.")
  CASES["packets"] = (case_packets, 102, "wide", "Register and bank packets, every status code, sticky STATUS bits.")
-@@ -1151,6 +1495,19 @@
+@@ -1151,6 +1496,19 @@
  CASES["sync"] = (case_sync, 109, "echo", "Sync pulses at every phase, a weight write pending across lost frames.")
  CASES["us_gap"] = (case_us_gap, 110, "echo", "A long us_valid gap during adaptation.")
  CASES["bins"] = (case_bins, 111, "wide", "Adaptation at STEP_MIN over every bin and its edges, echo differing by bin.")
@@ -447,7 +448,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  PLANT_WORDS = {"bins": bin_echo_words()}
  
-@@ -1160,12 +1517,18 @@
+@@ -1160,12 +1518,18 @@
      driver = Driver(name, seed, envelope, e_valid_at_write=e_valid_at_write,
                      plant_word=PLANT_WORDS.get(name, ECHO_WORD))
      driver.res_valid = []
@@ -466,7 +467,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          if tracer is not None:
              tracer(model, out, activity)
  
-@@ -1199,12 +1562,12 @@
+@@ -1199,12 +1563,12 @@
          if not args.no_write:
              driver.write(description, args.out)
          total += driver.t

@@ -29,6 +29,7 @@ step clock-sim make --no-print-directory clock-sim
 step xprop-sim make --no-print-directory xprop-sim
 step loop-latency make --no-print-directory loop-latency
 step bench make --no-print-directory bench
+step eco-model-check make --no-print-directory eco-model-check
 step eco-cases-check make --no-print-directory eco-cases-check
 step eco-bench make --no-print-directory eco-bench
 step place-gp make --no-print-directory place-gp
