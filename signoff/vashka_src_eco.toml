@@ -15,9 +15,12 @@ gds = "build/eco/flow/results/asap7/vashka_src/base/6_final.gds"
 start = "build/vashka_src/results/asap7/vashka_src/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# 223 function cells (13 of the bypass, 191 clears of the basis registers with 16 leaves and a root
+# of their reset, and the estimate valid bit's gate and leaf) and up to 177 hold buffers, 30% over
+# release 1.3's 136
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 400
 
 [[goal]]
 figure = "cells_removed"
@@ -27,12 +30,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The routing trial of the 13 function cells on a copy of release 1.2's database rerouted 59 nets
-# (28 of them the new cells' own), 2.1 for each net of a new cell. Each hold buffer splits one net
-# into two, so the rest of the 150 cells (137 buffers) allows 2.1 x 2 x 137 = 575 more.
+# The routing trial of the 13 bypass cells on a copy of release 1.2's database rerouted 59 nets for
+# the 28 nets of the new cells, 2.1 for each. The function cells now touch about 432 nets, and each
+# hold buffer splits one net into two, so 2.1 x (432 + 2 x 177) = 1,650.
 [[goal]]
 figure = "nets_rerouted"
-max = 634
+max = 1650
 
 [[mode]]
 name = "func"
