@@ -17,30 +17,42 @@ release 1.2, and the committed views are built from it. Release 1.2 changed no R
 pin or scan chain, so the pin positions and chain lengths named for R10b (release 1.1) hold
 for R12.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is release 1.2 with one functional ECO, CONTROL bit 1 ``bypass``. With it set, the
-cancelled output carries the upstream samples unchanged and the weights hold, for bring-up and
-for a leg whose downstream amplifier is off (Vashka-SRC interface, Registers; Vashka-SRC
-specification, Bypass). Software that wrote CONTROL = 2 to release 1.2 got RANGE and no change,
-while release 1.3 sets ``bypass``; any of bits 31:2 still gives RANGE. Everything else at the
-ports is as in release 1.2.
+Release 1.4 is release 1.2 with one functional ECO. It adds CONTROL bit 1 ``bypass``, first
+delivered in release 1.3: with it set, the cancelled output carries the upstream samples
+unchanged and the weights hold, for bring-up and for a leg whose downstream amplifier is off
+(Vashka-SRC interface, Registers; Vashka-SRC specification, Bypass). Software that wrote
+CONTROL = 2 to release 1.2 got RANGE and no change, while release 1.4 sets ``bypass``; any of
+bits 31:2 still gives RANGE. It also mends two reset faults of releases 1.2 and 1.3 at the
+cancelled output:
 
-The ECO was made on release 1.2's routed database, with no cell of it moved or removed: 13 cells
-for the function and 136 hold buffers were placed in filler sites and routed incrementally. What
+- After ``rst_f_n``, or at power-up, a basis word from before the reset (or from the flops'
+  start state) could reach the output through tap 3 when the window first filled. The basis
+  generator now clears with the ``clk_q`` domain.
+- After ``rst_q_n`` alone, estimate samples mixed at the stopped NCO phase were subtracted for
+  eight more cycles. The last estimate subtracted is now the one already in the mixer when the
+  domain enters reset (Vashka-SRC interface, Resets).
+
+Everything else at the ports is as in release 1.2.
+
+The ECO was made on release 1.2's routed database, with no cell of it moved or removed: 223 cells
+for the function and 135 hold buffers were placed in filler sites and routed incrementally. What
 integration takes anew:
 
 - the Liberty models at both corners and the SDC views of both modes, in ``views/eco/``;
 - the netlist, the SPEF and the GDS, built by ``make signoff`` into ``build/eco/views/``;
-- two scan chains one flop longer: chain 2 has 726 flops (``scan_out[2]`` now equals
-  ``scan_in[2]`` after the shift) and chain 5 has 725 (inverted). The other six are unchanged;
+- two scan chains one flop longer, as in release 1.3: chain 2 has 726 flops (``scan_out[2]``
+  now equals ``scan_in[2]`` after the shift) and chain 5 has 725 (inverted). The other six are
+  unchanged;
 - the ``clk_f`` insertion figures of the pin table (``views/eco/vashka_src.pins``), about 1 ps
   later than release 1.2's with the added sink.
 
 The LEF and the pin rows of the pin table are byte for byte release 1.2's (``make
 eco-pins-check``), so the block's footprint, pins and pin order stay as placed. Release 1.2 is
-still built by ``make signoff`` and keeps its views in ``views/``.
+still built by ``make signoff`` and keeps its views in ``views/``. Release 1.3 is built by
+``make signoff`` at commit f6851d4.
 
 Hand-off views
 ==============
@@ -305,7 +317,7 @@ Scan
 ====
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops and three of 724
-in release 1.2 (R10b), all on the north edge. Release 1.3 adds a flop to chain 2 (726, so
+in release 1.2 (R10b), all on the north edge. Releases 1.3 and 1.4 add a flop to chain 2 (726, so
 ``scan_out[2]`` now carries ``scan_in[2]`` uninverted after the shift) and one to chain 5 (725). For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
 held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
 chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
@@ -324,10 +336,13 @@ pin is 291.1 to 358.0 ps at SS and 154.8 to 207.7 ps at FF with the sign-off der
 Open items
 ==========
 
-Release 1.3's database is run R13, a clean build of both releases by one ``make signoff``. Its
-sign-off (record and release runs included) and every own check on both databases passed
-there, and its figures above come from it. The views of ``views/eco/`` were first written from
-run R13a, the ECO stage on a copy of R12's build folder, and R13's are byte-identical to them.
+Release 1.4's database is run R14, release 1.2 rebuilt from an empty build folder and the ECO on
+its final database, and its figures above come from it. Release 1.4 is not signed off: sign-off's
+equivalence check left 4 of 5,829 registers' next states undecided against the patched RTL's
+synthesis (the top bits of the basis generator's squarer sum and fourth-power product, and
+``u_ingress.step_reg[4]``). Every other sign-off check and every own check passed on it. The
+views of ``views/eco/`` are R14's. Release 1.3 (commit f6851d4, run R13) is signed off and differs
+in function from release 1.4 only by the two reset mends.
 
 Release 1.2 passes sign-off's command and every own check on R12, the database of the
 committed views. Its hold slack is thinnest on the shift mode's ``scan_in[2]`` path (+0.4 ps at

@@ -365,14 +365,16 @@ registers, combinational logic and macros, each with internal, switching and lea
 the macros' Liberty energy from their stated figures. Its total must equal sign-off's within
 0.01 mW, and every instance must fall in exactly one class.
 
-Release 1.3 bench
+Release 1.4 bench
 =================
 
-Release 1.3 is tested by the same bench with the patch of ``eco/``, on the patched RTL, from the
-patched generator's cases in ``tests/cases/eco``. These hold every release 1.2 case, the packets
-case regenerated (CONTROL = 2 and 3 accepted and read back, 4, 0x80000000 and 0x80000001
-rejected) and five bypass cases, which join existing runs as case lists because sign-off allows
-twelve runs:
+Release 1.4 is tested by the same bench with the patch of ``eco/``, on the patched RTL, from the
+patched generator's cases in ``tests/cases/eco``. These hold every release 1.2 case, regenerated
+by the patched model, five bypass cases and two reset cases, which join existing runs as case
+lists because sign-off allows twelve runs. Of the regenerated cases, packets accepts and reads
+back CONTROL = 2 and 3 and rejects 4, 0x80000000 and 0x80000001, and delay, resets, reset_alone
+and reset_cross expect the estimate to pass through from cycle r + 7 after each ``rst_q_n``
+alone.
 
 =================================================== ===================================================
 Run                                                 Bypass cases and what they add
@@ -382,8 +384,14 @@ Run                                                 Bypass cases and what they a
 ``reset_start,resets,reset_alone,bypass_resets``    each reset alone in mid-traffic with bypass at 1,
                                                     a READ_REG of CONTROL and a write in the first
                                                     frame after each
-``reset_start,sync,bypass_sweep``                   bypass written during the clear sweep and held past
-                                                    its end
+``reset_start,sync,bypass_sweep,reset_basis,``      bypass written during the clear sweep and held past
+``reset_q_nco``                                     its end; ``rst_f_n`` with the sample (1500, -900)
+                                                    in the envelope port register and no sample after
+                                                    it, D = 1000 and a tap 3 weight of (16384, 0) at
+                                                    its bin 56, every cancelled sample 0; ``rst_q_n``
+                                                    alone for 8 cycles from each frame phase at
+                                                    NCO_FREQ 0x4CCCCCCD, the estimate subtracted up to
+                                                    cycle r + 6 and passed from r + 7
 ``us_gap,bypass``                                   bypass set and cleared in mid-traffic, weights read
                                                     by packet inside the window and at its end, the
                                                     first LMS write after it
@@ -404,14 +412,22 @@ return the same word. Each case prints what these checks saw, and a bypass case 
 that it needs saw nothing fails. The model's own tests add the frames of the LMS writes around
 both edges (the last in frames f+3 and f+4, the first again in frame f+8).
 
-Sign-off's mutants on the patched RTL drew no bypass logic, so three mutants of it are planted
-by the ECO configuration's faults check, and each fails the bench: a read-back of CONTROL
-without bit 1 (caught in ``packets``, ``bypass_resets`` and ``bypass_reset_min``), the
-subtractor reading ``bypass`` directly instead of its capture register (caught at both edges)
-and a residual-valid bit that ignores bypass (caught by the repeated weight reads and the
-expected outputs). All twelve runs pass on the patched RTL with coverage of 99.9% of lines and
-99.8% of branches and 29 of 30 and 19 of 20 mutants caught, the two survivors being release
-1.2's (``make eco-bench``, and the ECO sign-off of runs R13a and R13).
+Sign-off's mutants on the patched RTL drew none of the ECO's new logic, so five
+faults are planted by the ECO configuration's faults check, and each fails the bench: a read-back
+of CONTROL without bit 1 (caught in ``packets``), the subtractor reading ``bypass`` directly
+instead of its capture register (caught in ``bypass_freeze``), a residual-valid bit that ignores
+bypass (caught in ``packets``), the basis generator without its clear (caught in ``resets`` and
+``reset_alone``) and the commutator's valid bit without the ``clk_q`` term (caught in
+``delay``). All twelve runs pass on the patched RTL with coverage of 99.9% of lines and 99.8% of
+branches and 29 of 30 and 19 of 20 mutants caught, the two survivors being release 1.2's (``make
+eco-bench``, run R14).
+
+The two reset cases were seen to fail on release 1.3's RTL, in a Verilator build of the patched
+bench on release 1.3's patched copy: ``reset_basis`` with (-25, 16) for (0, 0) in cycle 5568,
+when the window first fills, and ``reset_q_nco`` from cycle r + 7 of its first reset. The
+regenerated delay, resets, reset_alone, reset_cross, bypass_resets and bypass_reset_min cases
+fail there as well, and every run passes on release 1.4's RTL in the same build. The two model
+tests of the clears fail on release 1.3's model and pass on release 1.4's.
 
 Results on the routed layout
 ============================
@@ -432,7 +448,10 @@ eight chains, the Vt mix, the clock report in both modes at both corners, the po
 the read-back and repeat of the views. Sign-off in that command failed only its rebuilt and
 record checks, against release 1.1's committed views and record (run record R12).
 
-The ECO's database passed every own check that applies to a layout or netlist, run by
+Release 1.4's ECO database, run R14, passed every own check that ``make eco-own-checks`` runs,
+with 5,799 SI pins cut in the SI proof, the same chain lengths, 1.8% SLVT and 91.62 mW in the
+power split. Its sign-off failed only the equivalence check, on 4 undecided registers (run record
+R14). Release 1.3's ECO database passed every own check that applies to a layout or netlist, run by
 ``make eco-own-checks``: the clock simulation on its netlist, xprop and loop latency on the
 patched RTL, the SI proof (5,799 SI pins cut, its self-test failing as it must), the scan shift
 of all eight chains with the ECO's chain report (726 flops in chain 2, 725 in chain 5), the Vt
@@ -456,9 +475,23 @@ Weaknesses we know of
   too, but do not make the whole die judged (run record R13). Its equivalence check notes that it is not a full proof: 2 of
   release 1.2's 20,322 compare points (``u_tap_window.sq[31]``, ``u_ingress.step_reg[4]``) and 1
   of the ECO's 20,328 (``u_ingress.step_reg[4]``) rest on 20,000 random cycles.
+- Release 1.4's sign-off fails its equivalence check: the next states of
+  ``u_basis_gen.s1_m2[23]``, ``u_basis_gen.s2_m4[24]`` and ``u_ingress.step_reg[4]`` are undecided
+  between the routed netlist and the patched RTL's synthesis, which maps the basis generator's
+  arithmetic differently from release 1.2's. These registers rest only on the rtl check's 20,000
+  random cycles and on the gate-level bench (run record R14).
+- A clear of one basis generator stage alone is not seen at the ports. Every reset at its minimum
+  length gives at least two edges in reset, and with two edges clearing stage 1 alone, or stages
+  2 and 3 alone, leaves no word from before the reset in an entry that a valid window reads. A
+  fault that drops the clear of one stage therefore passes every run, and only the fault that
+  drops all three is planted.
+- The basis generator's power-up start state has no case of its own. After a single power-up
+  release the model leaves the NCO phase unknown, so no case compares the outputs there, and
+  the clear at power-up rests on the same two reset edges as after ``rst_f_n``, which
+  ``reset_basis`` tests.
 - The patched bench chooses the register map from its case folder: with the cases of
   ``tests/cases/eco`` it takes CONTROL values up to 3 as legal, with release 1.2's cases up to 1.
-  A run of release 1.3's RTL on release 1.2's folder is therefore judged by release 1.2's map.
+  A run of the ECO's RTL on release 1.2's folder is therefore judged by release 1.2's map.
 - The capture register's own reset cannot be seen at the ports, because ``bypass`` already reads
   0 from the moment ``rst_f_n`` falls, so the register clears at the same edge either way. A
   mutant that drops that reset passes every run.

@@ -9,8 +9,8 @@ specification's uncertainties, and hold is the worst of both corners. R1 to R3 s
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
 are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
 sign-off's figures, R11a sign-off's timing alone, R11 the flow's own figures and R11c and R12
-sign-off's, R13a the ECO configuration's sign-off and R13 both configurations' sign-off
-(release 1.2 / release 1.3);
+sign-off's, R13a the ECO configuration's sign-off, R13 both configurations' sign-off
+(release 1.2 / release 1.3) and R14 the ECO configuration's release run;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -60,6 +60,9 @@ R13b  R13a's stage again, from   GDS, views        70,811       74,344 + 149  9,
 R13   clean build of releases    GDS, both         70,922 /     74,344 /      9,444 /     +13.7 /    0.0        +0.4 (SS) /   0             0
       1.2 and 1.3, one make      sign-offs,        70,811       74,493 final  9,455       +13.7                 +3.7 (FF),
       signoff                    release 1.3                                                                    shift
+R14   release 1.2 rebuilt, the   GDS, ECO          70,030       74,344 + 358  9,473       +13.7      0.0        +4.7 (FF,     0             0
+      ECO with the clears of     sign-off fails    (patched     74,702 final                                    shift)
+      the clk_q domain           equivalence       RTL)
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
