@@ -153,7 +153,9 @@ check has to prove two different multiplier structures equal. In R13, where the 
 was unchanged, equivalence passed. A trial synthesis that kept each stage's next value on a
 kept wire, to hold the arithmetic apart from the clear, was compared in an ``--only equiv`` run
 and did worse: 68 registers differed or had no partner, because the kept wires renamed the
-stage registers. It was not committed.
+stage registers. It was not committed. A second ``--only equiv`` run with ``patience = 16`` in
+a trial copy of the configuration (against the committed 4) gave the same 4 undecided registers
+in 302 s, since the check's conflict limit of 50,000 does not grow with patience.
 
 =================================== =========================== ===========================
 Figure                              R13 (release 1.3)           R14 (release 1.4)
