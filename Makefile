@@ -30,6 +30,8 @@ help:
 	@echo "  make clock-report     insertion delay, skew and crossing alignment of the routed layout"
 	@echo "  make path-report      worst path of each group and the hold buffers of the routed layout"
 	@echo "  make power-report     workload power by class, from sign-off's power table and the routed layout"
+	@echo "  make r14-final        release 1.4: the same flow on the patched RTL, in build/release_1_4"
+	@echo "  make eco-views        release 1.4's hand-off views into build/eco/views"
 	@echo "  make clean-flow       remove the flow's build folder"
 
 # ==============================================================================
@@ -163,7 +165,7 @@ cases-check:
 	$(PYTHON) model/make_cases.py --out build/cases > build/cases.log
 	diff -r -q -x eco tests/cases build/cases
 
-# Release 1.4: the ECO's patches applied to a copy of the RTL, bench, model and design description.
+# Release 1.4: the patches of eco/ applied to a copy of the RTL, bench, model and design description.
 # Release 1.2's files stay as they are, so that make still builds its database.
 ECO_SRC     := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
@@ -195,63 +197,28 @@ eco-cases-check: eco-src
 eco-cases: eco-src
 	$(PYTHON) $(ECO_SRC)/model/make_cases.py --out tests/cases/eco
 
-# Synthesis of the patched RTL, the reference of the ECO's equivalence check
-ECO_SYNTH_WORK    := $(CURDIR)/build/eco/vashka_src
-ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/vashka_src/base
+# Release 1.4's layout: release 1.2's flow, stage for stage, on the patched RTL in a work area
+# of its own. The stages are keyed by content as release 1.2's are, so each runs again only when
+# the content of its inputs changes. The flow's synthesis is the reference of equivalence.
+R14_WORK    := $(CURDIR)/build/release_1_4
+R14_RESULTS := $(R14_WORK)/results/asap7/vashka_src/base
+R14_ARGS     = --no-print-directory WORK_HOME=$(R14_WORK) RTL_DIR=$(ECO_SRC)/rtl
 
-ECO_SYNTH_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	FLOW_HOME=$(FLOW_HOME) \
-	WORK_HOME=$(ECO_SYNTH_WORK) \
-	NUM_CORES=$(NUM_CORES) \
-	RTL_DIR=$(abspath $(ECO_SRC)/rtl) \
-	SDC_FILE=$(abspath $(SDC_FILE)) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+.PHONY: r14-place-gp r14-floorplan-check r14-final
+r14-place-gp: eco-src
+	$(MAKE) $(R14_ARGS) place-gp
 
-.PHONY: eco-synth
-eco-synth: eco-src
-	$(PYTHON) flow/stage.py --make '$(ECO_SYNTH_ORFS)' --work $(ECO_SYNTH_WORK) \
-		--objects $(ECO_SYNTH_WORK)/objects/asap7/vashka_src/base --project $(CURDIR) \
-		--flow-home $(FLOW_HOME) --tools "$(TOOL_VERSIONS)" \
-		--result $(ECO_SYNTH_RESULTS)/1_2_yosys.v synth do-yosys-canonicalize do-yosys
+r14-floorplan-check: r14-place-gp
+	$(MAKE) $(R14_ARGS) floorplan-check
 
-# The ECO's layout: the scripted stage of eco/eco.mk on release 1.2's final database, then the
-# flow's final report and GDS. It runs again only when the content of its inputs changes.
-ECO_FLOW    := $(CURDIR)/build/eco/flow
-ECO_RESULTS := $(ECO_FLOW)/results/asap7/vashka_src/base
-ECO_INPUTS  := eco/eco.mk eco/edit.tcl eco/place_cells.tcl eco/place_timing.tcl eco/route.tcl \
-	eco/hold.tcl eco/place_buffers.tcl eco/timing_check.tcl eco/chain_report.py \
-	flow/clock_eco_extract.tcl flow/route_check.tcl flow/final.mk flow/final_timing.tcl flow/config.mk \
-	constraints/vashka_src_func.sdc constraints/vashka_src_shift.sdc
-
-ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	FLOW_HOME=$(FLOW_HOME) \
-	WORK_HOME=$(ECO_FLOW) \
-	NUM_CORES=$(NUM_CORES) \
-	SDC_FILE=$(abspath $(SDC_FILE)) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb \
-	ECO_START_SDC=$(FLOW_RESULTS)/5_route.sdc \
-	ECO_START_CHAINS=$(WORK_HOME)/reports/asap7/vashka_src/base/scan_chains.rpt
-
-.PHONY: eco-layout
-eco-layout: final
-	$(PYTHON) eco/keyed.py --stamp build/eco/stamps/layout.hash --result $(ECO_RESULTS)/6_final.gds \
-		--input $(WORK_HOME)/stamps/final.hash $(addprefix --input ,$(ECO_INPUTS)) \
-		--key "$(TOOL_VERSIONS) $(NUM_CORES)" -- \
-		$(MAKE) --no-print-directory eco-layout-steps
-
-.PHONY: eco-layout-steps
-eco-layout-steps:
-	$(ECO_ORFS) -f $(CURDIR)/eco/eco.mk do-eco
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+r14-final: eco-src
+	$(MAKE) $(R14_ARGS) final
 
 ECO_VIEWS := build/eco/views
 
 .PHONY: eco-views
-eco-views: eco-layout eco-synth
-	VIEWS_INPUT=$(ECO_RESULTS) VIEWS_OUT=$(ECO_VIEWS) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+eco-views: r14-final
+	VIEWS_INPUT=$(R14_RESULTS) VIEWS_OUT=$(ECO_VIEWS) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
 		PYTHON=$(PYTHON) bash scripts/views/make_views.sh
 
 .PHONY: cases
@@ -363,12 +330,18 @@ early: place-gp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -v \
 		--out $(SIGNOFF_OUT)/early
 
+# Release 1.4's constraints and taps on its globally placed database
+.PHONY: eco-early
+eco-early: r14-place-gp
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(R14_RESULTS)/3_3_place_gp.odb -v \
+		--out $(SIGNOFF_OUT)/eco_early
+
 # Every check on the final layout, from whatever the flow has to build first. A record or
 # release run of sign-off is started on its own: a variable on make's command line reaches the
 # flow's stage keys and would start the flow again.
 
-# Release 1.2 and then its ECO, release 1.4, each with its own sign-off configuration and the
-# own checks on its own database.
+# Release 1.2 and then release 1.4, each with its own sign-off configuration and the own checks
+# on its own database.
 ECO_SIGNOFF_CONFIG := signoff/vashka_src_eco.toml
 
 .PHONY: signoff
@@ -397,8 +370,8 @@ own-checks:
 	$(MAKE) --no-print-directory views-repeat || { echo "own check views-repeat failed"; status=1; }; \
 	exit $$status
 
-# The ECO moves no pin: the pin rows of its pin table must equal release 1.2's committed ones. The
-# clock insertion section after them is left out, since the ECO adds a clk_f sink.
+# Release 1.4 keeps release 1.2's pins: the pin rows of its pin table must equal release 1.2's
+# committed ones. The clock insertion section after them is left out, since it is each layout's own.
 ECO_PINS ?= $(ECO_VIEWS)/vashka_src.pins
 
 .PHONY: eco-pins-check
@@ -408,36 +381,36 @@ eco-pins-check:
 	@sed '/insertion delay/,$$d' $(ECO_PINS) > build/eco/pins_eco.txt
 	@grep -q '^clk_f ' build/eco/pins_eco.txt || { echo "FAIL: no pin rows in $(ECO_PINS)"; exit 1; }
 	@diff build/eco/pins_release_1_2.txt build/eco/pins_eco.txt \
-		|| { echo "FAIL: the ECO's pin rows differ from release 1.2's"; exit 1; }
-	@echo "PASS: the ECO's $$(grep -c ' input \| output \| inout ' build/eco/pins_eco.txt) pin rows equal release 1.2's"
+		|| { echo "FAIL: release 1.4's pin rows differ from release 1.2's"; exit 1; }
+	@echo "PASS: release 1.4's $$(grep -c ' input \| output \| inout ' build/eco/pins_eco.txt) pin rows equal release 1.2's"
 
-# The own checks that apply to a layout or netlist, on the ECO's database, and the loop latency
+# The own checks that apply to a layout or netlist, on release 1.4's database, and the loop latency
 # and unknown-value simulations on the patched RTL. The clock simulation of the clock and reset unit
-# is release 1.2's, which the ECO does not change.
+# is release 1.2's, which the patches do not change.
 .PHONY: eco-own-checks
 eco-own-checks: eco-src
 	status=0; \
-	run() { name=$$1; shift; "$$@" || { echo "own check $$name on the ECO failed"; status=1; }; }; \
-	run clock-sim-netlist $(MAKE) --no-print-directory clock-sim-netlist NETLIST=$(ECO_RESULTS)/6_final.v \
+	run() { name=$$1; shift; "$$@" || { echo "own check $$name on release 1.4 failed"; status=1; }; }; \
+	run clock-sim-netlist $(MAKE) --no-print-directory clock-sim-netlist NETLIST=$(R14_RESULTS)/6_final.v \
 		CLOCK_SIM_NETLIST_OUT=$(CURDIR)/build/eco/clock_sim_netlist; \
 	run xprop-sim env XPROP_OUT=$(CURDIR)/build/eco/xprop_sim RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 		$(MAKE) --no-print-directory xprop-sim; \
 	run loop-latency env LOOP_LATENCY_OUT=$(CURDIR)/build/eco/loop_latency RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 		$(MAKE) --no-print-directory loop-latency; \
 	run si-proof env SI_PROOF_OUT=$(CURDIR)/build/eco/si_proof \
-		$(MAKE) --no-print-directory si-proof NETLIST=$(ECO_RESULTS)/6_final.v; \
+		$(MAKE) --no-print-directory si-proof NETLIST=$(R14_RESULTS)/6_final.v; \
 	run scan-shift-sim env SCAN_SHIFT_OUT=$(CURDIR)/build/eco/scan_shift_sim \
-		$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(ECO_RESULTS)/6_final.v; \
-	run vt-mix $(MAKE) --no-print-directory vt-mix ODB=$(ECO_RESULTS)/6_final.odb; \
+		$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(R14_RESULTS)/6_final.v; \
+	run vt-mix $(MAKE) --no-print-directory vt-mix ODB=$(R14_RESULTS)/6_final.odb; \
 	run clock-report env CLOCK_REPORT_OUT=$(CURDIR)/build/eco/clock_report \
-		$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb; \
+		$(MAKE) --no-print-directory clock-report ODB=$(R14_RESULTS)/6_final.odb; \
 	run power-report env POWER_REPORT_OUT=$(CURDIR)/build/eco/power_report \
-		$(MAKE) --no-print-directory power-report ODB=$(ECO_RESULTS)/6_final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/eco; \
+		$(MAKE) --no-print-directory power-report ODB=$(R14_RESULTS)/6_final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/eco; \
 	run views-check env VIEWS_CHECK_OUT=build/eco/views_check \
 		$(MAKE) --no-print-directory views-check VIEWS_OUT=$(ECO_VIEWS); \
 	run pins-check $(MAKE) --no-print-directory eco-pins-check; \
 	run views-repeat env VIEWS_REPEAT_OUT=build/eco/views_repeat \
-		$(MAKE) --no-print-directory views-repeat ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef; \
+		$(MAKE) --no-print-directory views-repeat ODB=$(R14_RESULTS)/6_final.odb SPEF=$(R14_RESULTS)/6_final.spef; \
 	exit $$status
 
 # The test command of continuous integration

@@ -35,6 +35,9 @@ step eco-bench make --no-print-directory eco-bench
 step place-gp make --no-print-directory place-gp
 step floorplan-check make --no-print-directory floorplan-check
 step early make --no-print-directory early
+step r14-place-gp make --no-print-directory r14-place-gp
+step r14-floorplan-check make --no-print-directory r14-floorplan-check
+step eco-early make --no-print-directory eco-early
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -3,39 +3,18 @@ name = "vashka_src_eco"
 design = "build/eco/src/design.json"
 patience = 4
 
-# Release 1.4 is a functional ECO on release 1.2's final database. Its design is the copy of the
-# RTL, bench and model with the patches of eco/ applied, and equivalence compares its netlist with
-# a synthesis of that patched RTL.
+# Release 1.4 is release 1.2's flow run on a copy of the RTL, bench, model and design description
+# with the patches of eco/ applied. Equivalence compares its netlist with that flow's own synthesis
+# of the patched RTL.
 [files]
-synth = "build/eco/vashka_src/results/asap7/vashka_src/base/1_2_yosys.v"
-odb = "build/eco/flow/results/asap7/vashka_src/base/6_final.odb"
-gds = "build/eco/flow/results/asap7/vashka_src/base/6_final.gds"
+synth = "build/release_1_4/results/asap7/vashka_src/base/1_2_yosys.v"
+odb = "build/release_1_4/results/asap7/vashka_src/base/6_final.odb"
+gds = "build/release_1_4/results/asap7/vashka_src/base/6_final.gds"
 
+# The block keeps release 1.2's footprint: the same ports, pin shapes, pin order, die and core.
 [frozen]
 start = "build/vashka_src/results/asap7/vashka_src/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# 223 function cells (13 of the bypass, 191 clears of the basis registers with 16 leaves and a root
-# of their reset, and the estimate valid bit's gate and leaf) and up to 177 hold buffers, 30% over
-# release 1.3's 136
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The routing trial of the 13 bypass cells on a copy of release 1.2's database rerouted 59 nets for
-# the 28 nets of the new cells, 2.1 for each. The function cells now touch about 432 nets, and each
-# hold buffer splits one net into two, so 2.1 x (432 + 2 x 177) = 1,650.
-[[goal]]
-figure = "nets_rerouted"
-max = 1650
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -57,7 +36,7 @@ model = ["sim/fakeram_256x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, and the chains with their lockup latches are stitched after global placement; the ECO adds two scan flops to two chains"
+reason = "scan flops are swapped in after the floorplan, and the chains with their lockup latches are stitched after global placement"
 
 [[allow]]
 what = "latch"
