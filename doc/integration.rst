@@ -20,7 +20,7 @@ for R12.
 Release 1.4
 ===========
 
-Release 1.4 is release 1.2 with one functional ECO. It adds CONTROL bit 1 ``bypass``, first
+Release 1.4 is release 1.2 with two changes of function. It adds CONTROL bit 1 ``bypass``, first
 delivered in release 1.3: with it set, the cancelled output carries the upstream samples
 unchanged and the weights hold, for bring-up and for a leg whose downstream amplifier is off
 (Vashka-SRC interface, Registers; Vashka-SRC specification, Bypass). Software that wrote
@@ -37,19 +37,15 @@ cancelled output:
 
 Everything else at the ports is as in release 1.2.
 
-The ECO was made on release 1.2's routed database, with no cell of it moved or removed: 223 cells
-for the function and 135 hold buffers were placed in filler sites and routed incrementally. What
-integration takes anew:
+Release 1.4 is a layout of its own, built by release 1.2's flow from the patched RTL with release
+1.2's die, core, macro places and pins (run R15). What integration takes anew:
 
 - the Liberty models at both corners and the SDC views of both modes, in ``views/eco/``;
 - the netlist, the SPEF and the GDS, built by ``make signoff`` into ``build/eco/views/``;
-- two scan chains one flop longer, as in release 1.3: chain 2 has 726 flops (``scan_out[2]``
-  now equals ``scan_in[2]`` after the shift) and chain 5 has 725 (inverted). The other six are
-  unchanged;
-- the ``clk_f`` insertion figures of the pin table (``views/eco/vashka_src.pins``), about 1 ps
-  later than release 1.2's with the added sink.
+- the scan chains: seven of 725 flops and one of 724, each in this layout's own order (Scan);
+- the clock insertion figures of the pin table (``views/eco/vashka_src.pins``).
 
-The LEF and the pin rows of the pin table are byte for byte release 1.2's (``make
+The LEF and the pin rows of the pin table are release 1.2's byte for byte (``make
 eco-pins-check``), so the block's footprint, pins and pin order stay as placed. Release 1.2 is
 still built by ``make signoff`` and keeps its views in ``views/``. Release 1.3 is built by
 ``make signoff`` at commit f6851d4.
@@ -317,8 +313,10 @@ Scan
 ====
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops and three of 724
-in release 1.2 (R10b), all on the north edge. Releases 1.3 and 1.4 add a flop to chain 2 (726, so
-``scan_out[2]`` now carries ``scan_in[2]`` uninverted after the shift) and one to chain 5 (725). For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
+in release 1.2 (R10b), all on the north edge. Release 1.4 has two scan flops more, and its
+stitcher made seven chains of 725 flops (chains 0 to 6, ``scan_out`` the inverted ``scan_in``
+after the shift) and one of 724 (chain 7, uninverted); the order of the flops in each chain is
+its own layout's (run R15). For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
 held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
 chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
 another. The reset synchronisers, the divider and the sync capture registers are not on the
@@ -336,13 +334,14 @@ pin is 291.1 to 358.0 ps at SS and 154.8 to 207.7 ps at FF with the sign-off der
 Open items
 ==========
 
-Release 1.4's database is run R14, release 1.2 rebuilt from an empty build folder and the ECO on
-its final database, and its figures above come from it. Release 1.4 is not signed off: sign-off's
-equivalence check left 4 of 5,829 registers' next states undecided against the patched RTL's
-synthesis (the top bits of the basis generator's squarer sum and fourth-power product, and
-``u_ingress.step_reg[4]``). Every other sign-off check and every own check passed on it. The
-views of ``views/eco/`` are R14's. Release 1.3 (commit f6851d4, run R13) is signed off and differs
-in function from release 1.4 only by the two reset mends.
+Release 1.4's database is run R15, its own layout from the patched RTL. It passes sign-off (SIGNOFF PASS in its release run, 32 checks) but is not yet fit for hand-off: at the slow corner
+the ``clk_q`` skew with the macros is 82.0 ps against 80, 46 crossing pairs see ``clk_q`` up to
+82.0 ps after ``clk_f`` against a window of 0 to 70 ps, and the ``scan_clk`` skew over the three
+trees is 82.0 ps against 80 (own clock report, run record R15). The fast corner passes. Static
+timing with the routed clocks passes in every mode and corner, but these are the budgets that
+the chip's clocking and the scan tester rely on. The views of ``views/eco/`` are R15's. Release
+1.3 (commit f6851d4, run R13) is signed off and differs in function from release 1.4 only by
+the two reset mends.
 
 Release 1.2 passes sign-off's command and every own check on R12, the database of the
 committed views. Its hold slack is thinnest on the shift mode's ``scan_in[2]`` path (+0.4 ps at

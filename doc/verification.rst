@@ -412,8 +412,8 @@ return the same word. Each case prints what these checks saw, and a bypass case 
 that it needs saw nothing fails. The model's own tests add the frames of the LMS writes around
 both edges (the last in frames f+3 and f+4, the first again in frame f+8).
 
-Sign-off's mutants on the patched RTL drew none of the ECO's new logic, so five
-faults are planted by the ECO configuration's faults check, and each fails the bench: a read-back
+Sign-off's mutants on the patched RTL drew none of release 1.4's new logic, so five
+faults are planted by release 1.4's faults check, and each fails the bench: a read-back
 of CONTROL without bit 1 (caught in ``packets``), the subtractor reading ``bypass`` directly
 instead of its capture register (caught in ``bypass_freeze``), a residual-valid bit that ignores
 bypass (caught in ``packets``), the basis generator without its clear (caught in ``resets`` and
@@ -448,38 +448,36 @@ eight chains, the Vt mix, the clock report in both modes at both corners, the po
 the read-back and repeat of the views. Sign-off in that command failed only its rebuilt and
 record checks, against release 1.1's committed views and record (run record R12).
 
-Release 1.4's ECO database, run R14, passed every own check that ``make eco-own-checks`` runs,
-with 5,799 SI pins cut in the SI proof, the same chain lengths, 1.8% SLVT and 91.62 mW in the
-power split. Its sign-off failed only the equivalence check, on 4 undecided registers (run record
-R14). Release 1.3's ECO database passed every own check that applies to a layout or netlist, run by
-``make eco-own-checks``: the clock simulation on its netlist, xprop and loop latency on the
-patched RTL, the SI proof (5,799 SI pins cut, its self-test failing as it must), the scan shift
-of all eight chains with the ECO's chain report (726 flops in chain 2, 725 in chain 5), the Vt
-mix (1.8% SLVT), the clock report in both modes at both corners, the power split (91.61 mW), the
-read-back and repeat of its views and the pin-order check against release 1.2's pin table, in
-run R13a and again in R13's one ``make signoff`` from an empty build folder, where release
-1.2's own checks passed on its rebuilt database as well (run records R13a and R13). The checks that the ECO added were each seen to fail: ``make eco-cases-check`` on a
-changed case file, ``make eco-pins-check`` on a pin table with one pin moved by 10 nm and on one
-without pin rows, and the ECO stage's own timing check (``eco/timing_check.tcl``), which stops the
-stage on a negative slack, on the ECO database with the ``clk_f`` hold uncertainty raised to 20
-ps in a copy of the constraints (hold -2.70 ps at FF). In R13a the clock simulation on the
-netlist was first run from a checkout without its git metadata, where its ``git status`` line
-stopped it, and it passed when run again from a git checkout on the same netlist; in R13 it
-passed at the first run.
+Release 1.4's database, run R15, passed every own check that ``make eco-own-checks`` runs but
+the clock report: the clock simulation on its netlist, xprop and loop latency on the patched RTL,
+the SI proof (5,799 SI pins cut, its self-test failing as it must), the scan shift of all eight
+chains (seven of 725 flops and one of 724, no mismatch), the Vt mix (1.6% SLVT), the power split (91.39 mW, equal to sign-off's), the
+read-back and repeat of its views and the check of its pin rows against release 1.2's pin table.
+The clock report fails at the slow corner on the ``clk_q`` skew with the macros (82.0 ps against
+80), on 46 ``clk_f`` to ``clk_q`` crossing pairs above the 70 ps window (up to 82.0 ps) and on
+the ``scan_clk`` skew over the three trees (82.0 ps against 80), and passes at the fast corner
+(run record R15). The ECO databases that first carried releases 1.3 and
+1.4 passed the same checks (run records R13 and R14). The checks added for release 1.4 were each
+seen to fail: ``make eco-cases-check`` on a changed case file, and ``make eco-pins-check`` on a
+pin table with one pin moved by 10 nm and on one without pin rows.
 
 Weaknesses we know of
 =====================
 
 - Sign-off's drc check runs its deck on 65 of the die's 325 windows in its default draw (its
-  note in R13, on both databases); runs with seeds 2 and 3 on the ECO's database and seed 2 on release 1.2's passed
-  too, but do not make the whole die judged (run record R13). Its equivalence check notes that it is not a full proof: 2 of
-  release 1.2's 20,322 compare points (``u_tap_window.sq[31]``, ``u_ingress.step_reg[4]``) and 1
-  of the ECO's 20,328 (``u_ingress.step_reg[4]``) rest on 20,000 random cycles.
-- Release 1.4's sign-off fails its equivalence check: the next states of
-  ``u_basis_gen.s1_m2[23]``, ``u_basis_gen.s2_m4[24]`` and ``u_ingress.step_reg[4]`` are undecided
-  between the routed netlist and the patched RTL's synthesis, which maps the basis generator's
-  arithmetic differently from release 1.2's. These registers rest only on the rtl check's 20,000
-  random cycles and on the gate-level bench (run record R14).
+  note in every run since R13). Runs with seeds 2 and 3 on release 1.3's database and seed 2 on
+  release 1.2's passed too, but do not make the whole die judged (run record R13), and no other
+  seed was drawn on release 1.4's. Sign-off's rtl check, which compares the routed netlist with
+  the RTL, notes that it is not a full proof: 2 of release 1.2's 20,322 compare points
+  (``u_tap_window.sq[31]``, ``u_ingress.step_reg[4]``) and 4 of release 1.4's 20,330 (``u_basis_gen.s1_m2[23]``,
+  ``u_basis_gen.s2_m4[19]``, ``u_basis_gen.s2_m4[24]``, ``u_ingress.step_reg[4]``, run R15) rest
+  on 20,000 random cycles.
+  Its equivalence check, against the flow's own synthesis, decided every point on both releases.
+- The flow's clock trim only adds delay to divided-clock leaves that lie under the crossing
+  window and lifts early ``clk_q`` leaves into its band. It cannot pull a late pair back, and the
+  flow goes on when its clock report fails, which only the own checks then judge. In R15, whose
+  ``clk_f`` tree came out about 30 ps shorter than release 1.2's, this left the ``clk_q`` skew
+  and 46 crossing pairs outside the specification's budgets at SS (run record R15).
 - A clear of one basis generator stage alone is not seen at the ports. Every reset at its minimum
   length gives at least two edges in reset, and with two edges clearing stage 1 alone, or stages
   2 and 3 alone, leaves no word from before the reset in an entry that a valid window reads. A
@@ -491,23 +489,13 @@ Weaknesses we know of
   ``reset_basis`` tests.
 - The patched bench chooses the register map from its case folder: with the cases of
   ``tests/cases/eco`` it takes CONTROL values up to 3 as legal, with release 1.2's cases up to 1.
-  A run of the ECO's RTL on release 1.2's folder is therefore judged by release 1.2's map.
+  A run of release 1.4's RTL on release 1.2's folder is therefore judged by release 1.2's map.
 - The capture register's own reset cannot be seen at the ports, because ``bypass`` already reads
   0 from the moment ``rst_f_n`` falls, so the register clears at the same edge either way. A
   mutant that drops that reset passes every run.
 - The bench's edge check wants a subtraction of at least 16 LSB next to each edge, a threshold
   chosen for these cases and not taken from the specification. Where the estimate is smaller
   the edge rests on the model's expected outputs alone.
-- The ECO's netlist edit finds its objects by structure in release 1.2's netlist: the CONTROL
-  select as the other input of the AND-OR gate that takes the freeze request into the read-back,
-  the freeze request's gate as a two-input NOR that reaches the LMS freeze control, and the
-  compare logic as the loads of write data bit 1 that reach the freeze register. Another
-  netlist would stop the stage with an error rather than edit it wrongly, and equivalence with
-  the patched RTL's synthesis proves the result, but only on this netlist was the edit tried.
-- The ECO's hold repair uses release 1.2's margin of 6.1 ps (9.1 ps on port paths), which R12's
-  full reroutes set. The ECO routes incrementally, and the routing trial moved hold slack by no
-  more than 1.04 ps, so the margin is wide, and it takes 136 of the 137 buffers that the cell goal
-  leaves. The goal on rerouted nets (634) is scaled from the trial's 59 for 28 nets.
 - The flow's stage keys count every variable that make hands to the flow, so a variable given
   on make's command line (another ``NUM_CORES``, for example) makes the flow start again from
   synthesis, and a build folder copied elsewhere did not reuse its stages. ``make signoff`` is

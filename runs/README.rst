@@ -2,15 +2,16 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off runs (R12, and R13 for both
-configurations, which wrote them again unchanged) are kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
+One row per run that decided something. The figures of the last whole sign-off runs (R12 for release 1.2, R15 for
+release 1.4) are kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
 (placement parasitics, ideal clocks, so hold, overflow and DRC were not run). From R4 on the runs
 are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
 sign-off's figures, R11a sign-off's timing alone, R11 the flow's own figures and R11c and R12
 sign-off's, R13a the ECO configuration's sign-off, R13 both configurations' sign-off
-(release 1.2 / release 1.3) and R14 the ECO configuration's release run;
+(release 1.2 / release 1.3), R14 the ECO configuration's release run and R15 release 1.4's
+record run;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -63,6 +64,9 @@ R13   clean build of releases    GDS, both         70,922 /     74,344 /      9,
 R14   release 1.2 rebuilt, the   GDS, ECO          70,030       74,344 + 358  9,473       +13.7      0.0        +4.7 (FF,     0             0
       ECO with the clears of     sign-off fails    (patched     74,702 final                                    shift)
       the clk_q domain           equivalence       RTL)
+R15   release 1.4 laid out anew  GDS, sign-off     70,030       70,657        9,360       +28.1      0.0        +2.9 (FF,     0             0
+      by the flow from the       passes, clock     (patched     73,467 final                                    shift)
+      patched RTL                report fails SS   RTL)
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
