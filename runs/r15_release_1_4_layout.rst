@@ -138,16 +138,34 @@ Cause. The ``clk_f`` tree of this layout is about 30 ps shorter than release 1.2
 322.6 ps at SS), while the ``clk_q`` tree is as long (357.0 against 358.0 ps), so the crossing
 registers of ``clk_q`` sit later behind their ``clk_f`` partners. The clock trim only adds delay
 to divided-clock leaves that lie under the window, and lifts early ``clk_q`` leaves into its band,
-so it cannot pull a late pair back. Its plan found the ``clk_q`` leaves of the tap window and the
-interpolator's first stage 68 to 82 ps after their ``clk_f`` partners before any step. The
-sink tables of the trim (``after_slow.sinks``) show the pairs outside the window: 64 of them have
-a ``clk_f`` register of the LMS update behind its clock gate (``capture_word`` and
-``capture_bin``, 275 to 281 ps) or a frame sum register of the weight engine (270 ps) on the
-early side. Those gated registers meet their ``clk_q`` partners 20.0 to 75.7 ps later at SS and
-8.0 to 51.9 ps later at FF, so a delay of about 6 to 12 ps at SS on their leaves, with at most 8
-ps at FF, would bring them inside; the ``clk_q`` skew with the macros would then still need the
-latest ``clk_q`` leaves to come earlier, or the earliest macro pins later. No such step was
-made in R15.
+so it cannot pull a late pair back. A sink table of the final database at both corners (the
+clock report's ``SINK_TABLE``, read outside the build) gives the detail:
+
+- The ``clk_q`` skew of 82.0 ps, and the same ``scan_clk`` figure, come from one register:
+  ``u_basis_gen.s2_psi1_q[14]`` at 356.97 ps, on a copy of leaf 52 that the trim's band step
+  added, 4.2 ps after the next latest ``clk_q`` register (352.74 ps). The earliest ``clk_q`` sinks
+  are four delay-line read clock pins at 275.0 to 275.9 ps. Without that one register the skew
+  would be 77.7 ps.
+- 45 crossing pairs lie above 70 ps. Their ``clk_f`` side is on three leaves of the register
+  tree (79 to 81: the weight engine's frame sums and accumulators, 269.4 to 273.1 ps, pairs up to
+  82.0 ps after them at SS and no less than 12.6 ps at FF) or on six leaves behind the LMS
+  update's clock gate (leaves 15, 17 to 20: pairs up to 74.8 ps at SS and no less than 8.9 ps at
+  FF). Their ``clk_q`` side is the tap window's and the first interpolator stage's leaves (114 to
+  136), at 344 to 353 ps.
+
+So about 12 ps more at SS on leaves 79 to 81, and 1 to 5 ps on the six gated leaves, would bring
+every pair inside. The fast corner leaves room for that: the same pairs are at least 12.6 and 8.9
+ps after ``clk_f`` there, and a step of the trim adds about 0.6 times its SS delay at FF (a
+copy of a leaf buffer measured 20.8 ps at SS and 12.1 ps at FF in R10). The skew needs either that one register earlier or the four
+read clock pins about 4 ps later.
+No such step was made in R15. A scratch trial outside the build swapped the eight ``clk_f`` leaf
+buffers named above and the buffers of the four earliest read clock pins from SLVT to LVT on a
+copy of R15's final database (one footprint, so no routing changes) and ran the clock report
+with R15's parasitics: each swap added about 5 ps at SS and 1.5 ps at FF, the ``clk_q`` skew
+came to 79.8 ps, and 15 pairs stayed above the window, up to 76.7 ps, on leaves 79 to 81 and
+three more gated leaves (10, 13 and 21). Leaves 79 to 81 share their parent with ten other
+leaves, so they need about 7 ps more from placed cells, such as the trim's copy step. The
+trial's database was not signed off and is not in the repository.
 
 What failed or went unchecked
 -----------------------------
