@@ -178,5 +178,8 @@ What failed or went unchecked
 - R15 is not one ``make signoff`` from an empty folder: release 1.2's stages came from R14's
   build in the same folder, and the sign-off and own-check steps of ``make signoff`` were run
   one by one.
-- The drc check ran its deck on 65 of the die's 325 windows, and no other seed was drawn on R15.
+- The drc check ran its deck on 65 of the die's 325 windows. ``signoff run --only drc`` with
+  ``--seed 2`` and ``--seed 3``, each with its own output folder, passed on R15 too (37,516 and
+  38,153 markers in rules that stock blocks break, not judged). Which windows the three draws
+  share was not read.
 - The rtl check rests 4 compare points on random cycles (above); equivalence decided them.
