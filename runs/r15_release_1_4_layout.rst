@@ -145,27 +145,29 @@ clock report's ``SINK_TABLE``, read outside the build) gives the detail:
   ``u_basis_gen.s2_psi1_q[14]`` at 356.97 ps, on a copy of leaf 52 that the trim's band step
   added, 4.2 ps after the next latest ``clk_q`` register (352.74 ps). The earliest ``clk_q`` sinks
   are four delay-line read clock pins at 275.0 to 275.9 ps. Without that one register the skew
-  would be 77.7 ps.
-- 45 crossing pairs lie above 70 ps. Their ``clk_f`` side is on three leaves of the register
-  tree (79 to 81: the weight engine's frame sums and accumulators, 269.4 to 273.1 ps, pairs up to
-  82.0 ps after them at SS and no less than 12.6 ps at FF) or on six leaves behind the LMS
-  update's clock gate (leaves 15, 17 to 20: pairs up to 74.8 ps at SS and no less than 8.9 ps at
-  FF). Their ``clk_q`` side is the tap window's and the first interpolator stage's leaves (114 to
-  136), at 344 to 353 ps.
+  would be 77.7 ps. The band step aimed the leaf's registers (299.5 to 311.3 ps before it) into
+  its band of 322.5 to 352.5 ps, and this one came out 4.5 ps above the band's top.
+- The sink table lists 45 crossing pairs above 70 ps (the report counts 46). Their ``clk_f`` side
+  is on three leaves of the register tree (79 to 81: the weight engine's frame sums and
+  accumulators, 269.4 to 273.1 ps, pairs up to 82.0 ps after them at SS and no less than 12.6 ps at
+  FF) or on seven leaves behind the LMS update's clock gate (leaves 13, 15 and 17 to 21: pairs up
+  to 74.8 ps at SS and no less than 8.9 ps at FF). Their ``clk_q`` side is the tap window's and the
+  first interpolator stage's leaves (114 to 136), at 344 to 353 ps.
 
-So about 12 ps more at SS on leaves 79 to 81, and 1 to 5 ps on the six gated leaves, would bring
-every pair inside. The fast corner leaves room for that: the same pairs are at least 12.6 and 8.9
-ps after ``clk_f`` there, and a step of the trim adds about 0.6 times its SS delay at FF (a
-copy of a leaf buffer measured 20.8 ps at SS and 12.1 ps at FF in R10). The skew needs either that one register earlier or the four
-read clock pins about 4 ps later.
-No such step was made in R15. A scratch trial outside the build swapped the eight ``clk_f`` leaf
-buffers named above and the buffers of the four earliest read clock pins from SLVT to LVT on a
-copy of R15's final database (one footprint, so no routing changes) and ran the clock report
-with R15's parasitics: each swap added about 5 ps at SS and 1.5 ps at FF, the ``clk_q`` skew
-came to 79.8 ps, and 15 pairs stayed above the window, up to 76.7 ps, on leaves 79 to 81 and
-three more gated leaves (10, 13 and 21). Leaves 79 to 81 share their parent with ten other
-leaves, so they need about 7 ps more from placed cells, such as the trim's copy step. The
-trial's database was not signed off and is not in the repository.
+So about 12 ps more at SS on leaves 79 to 81, and 1 to 5 ps on the seven gated leaves, would bring
+every pair inside. The fast corner leaves little room for that: the same pairs are at least 12.6
+ps (leaves 79 to 81) and 8.9 ps (gated leaves) after ``clk_f`` there, while a copy of a leaf
+buffer added 20.8 ps at SS and 12.1 ps at FF in R10, so leaf 81 needs a smaller step than a
+copy. The skew needs either that one register earlier or the four read clock pins about 4 ps
+later.
+No such step was made in R15. A scratch trial outside the build swapped the buffers of ``clk_f``
+leaves 79 to 81, 15 and 17 to 20 and the buffers of the four earliest read clock pins from SLVT to
+LVT on a copy of R15's final database (one footprint, so no routing changes) and ran the clock
+report with R15's parasitics: each swap added about 5 ps at SS and 1.5 ps at FF, the ``clk_q`` skew
+came to 79.8 ps, and 15 pairs stayed above the window, up to 76.7 ps, on leaves 79 to 81 and three
+gated leaves (10, 13 and 21), which the trial had not swapped. Leaves 79 to 81 share their parent
+with ten other leaves, so they need about 7 ps more from placed cells, such as the trim's copy
+step. The trial's database was not signed off and is not in the repository.
 
 What failed or went unchecked
 -----------------------------
