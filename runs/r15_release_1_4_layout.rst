@@ -169,6 +169,17 @@ gated leaves (10, 13 and 21), which the trial had not swapped. Leaves 79 to 81 s
 with ten other leaves, so they need about 7 ps more from placed cells, such as the trim's copy
 step. The trial's database was not signed off and is not in the repository.
 
+A first clock mend was then tried as a scripted stage on R15's final database, with the ECO
+stage's routing and hold steps (``eco/eco.mk``) and an edit of its own: a copy of the register
+tree's leaf buffer for the twelve ``frame_sum_q`` registers with pairs above 78 ps (at least 47
+ps at FF), a copy on gated leaf 20 (at least 21 ps at FF), LVT on gated leaves 10, 13 to 19 and 21
+and on the buffers of the ten earliest read clock pins. The edit placed two cells and swapped 19.
+Its incremental detailed routing went from 94 to 72 violations in two passes, then stopped on
+DRT-1231 at the SI pin of ``u_weight_engine.frame_sum_q[6]`` beside the new copy, was started
+again with that net's wires removed, and ended with 72 violations after 32 minutes, so the stage
+stopped before its hold repair. Its scripts are not in the repository, and the clock budgets are
+still missed.
+
 What failed or went unchecked
 -----------------------------
 
