@@ -262,7 +262,8 @@ apply this sequence:
 2. Release ``rst_f_n``. The divider restarts at a fixed phase.
 3. Send a sync pulse, timed so that it is sampled at the second ``clk_f`` edge after the first edge
    that samples ``rst_f_n`` high, or later. For a pulse driven in cycle t, envelope words and
-   packets are taken from the ``clk_q`` edge at the start of cycle t + 7 and ignored before it.
+   packets are taken from the ``clk_q`` edge at the start of cycle t + 7, or from the first ``clk_q``
+   edge out of reset if that is later, and ignored before it.
 4. Start the envelope traffic and configure the block by packets. For the first 256 sweep frames
    bank commands are answered BUSY, which STATUS.sweeping shows.
 

@@ -397,9 +397,9 @@ holds them longer.
 
 ``synced`` is set at the edge after the one that samples ``sync_in`` high, and it stays set until
 the next ``rst_f_n``. Envelope and configuration words are taken only at ``clk_q`` edges that see it
-set, and the first that does is the ``clk_q`` edge at the start of cycle t + 7. ``sync_in`` is
-sampled only at edges out of reset, so after ``rst_f_n`` a pulse counts only if it is sampled at
-edge e + 2 or later (see `Resets`_).
+set, and the first that does is the ``clk_q`` edge at the start of cycle t + 7, or the first
+``clk_q`` edge out of reset if that is later. ``sync_in`` is sampled only at edges out of reset, so
+after ``rst_f_n`` a pulse counts only if it is sampled at edge e + 2 or later (see `Resets`_).
 
 Resets
 ======

@@ -319,8 +319,8 @@ Basis generator
 
 Three ``clk_q`` stages, each cleared with the rest of the ``clk_q`` domain. A zero register holds
 the basis of a zero sample, and the delay line writes from the first frame out of reset, so after
-any reset or power-up the delay line takes zero words until the first envelope sample after the
-reset has passed the three stages. From x[f] (12-bit I and Q):
+``rst_q_n`` or ``rst_f_n`` the delay line takes zero words until the first envelope sample after
+the reset has passed the three stages. From x[f] (12-bit I and Q):
 
 ====== ============================================================================================
 Frame  Register contents
