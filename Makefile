@@ -31,6 +31,7 @@ help:
 	@echo "  make path-report      worst path of each group and the hold buffers of the routed layout"
 	@echo "  make power-report     workload power by class, from sign-off's power table and the routed layout"
 	@echo "  make r14-final        release 1.4: the same flow on the patched RTL, in build/release_1_4"
+	@echo "  make r14-clock-mend   release 1.4's clock mend on that final database, in build/release_1_4_clock"
 	@echo "  make eco-views        release 1.4's hand-off views into build/eco/views"
 	@echo "  make clean-flow       remove the flow's build folder"
 
@@ -214,11 +215,81 @@ r14-floorplan-check: r14-place-gp
 r14-final: eco-src
 	$(MAKE) $(R14_ARGS) final
 
+# Release 1.4's clock mend, in a work area of its own, on release 1.4's final database. Two stages,
+# each run again only when the content of its inputs changes:
+# - the routed edit: the scripted stage of eco/eco.mk with the edit of eco/clock_edit.tcl, its
+#   routing, hold repair and timing checks;
+# - the threshold-voltage swaps of eco/clock_swap.tcl on that routed database, the timing checks
+#   again, and then the flow's final report and GDS.
+R14C_FLOW    := $(CURDIR)/build/release_1_4_clock
+R14C_RESULTS := $(R14C_FLOW)/results/asap7/vashka_src/base
+R14C_OBJECTS := $(R14C_FLOW)/objects/asap7/vashka_src/base
+R14C_REPORTS := $(R14C_FLOW)/reports/asap7/vashka_src/base
+R14C_LOGS    := $(R14C_FLOW)/logs/asap7/vashka_src/base
+R14C_INPUTS  := eco/eco.mk eco/clock_edit.tcl eco/clock_place_timing.tcl eco/place_cells.tcl \
+	eco/route.tcl eco/hold.tcl eco/place_buffers.tcl eco/timing_check.tcl eco/chain_report.py \
+	flow/clock_eco_extract.tcl flow/route_check.tcl flow/config.mk \
+	constraints/vashka_src_func.sdc constraints/vashka_src_shift.sdc
+R14C_FINAL_INPUTS := eco/clock_swap.tcl eco/timing.mk eco/timing_check.tcl flow/final.mk flow/final_timing.tcl \
+	flow/config.mk constraints/vashka_src_func.sdc constraints/vashka_src_shift.sdc
+
+# Pin access of every instance again before each routing, as the flow's own clock and hold rounds
+# take it: without it the router met DRT-1231 on an SI pin beside the first copy and ended with
+# 72 violations (run record R16). The settings are part of the stage's key.
+R14C_SETTINGS := ECO_PIN_ACCESS=1
+# Leaf buffers that the swap stage takes from SLVT to LVT (eco/clock_swap.tcl says why)
+R14C_SWAPS := clkbuf_leaf_12_u_lms_update.gated_clk
+
+R14C_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(R14C_FLOW) \
+	NUM_CORES=$(NUM_CORES) \
+	SDC_FILE=$(abspath $(SDC_FILE)) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	ECO_START_ODB=$(R14_RESULTS)/6_final.odb \
+	ECO_START_SDC=$(R14_RESULTS)/5_route.sdc \
+	ECO_START_CHAINS=$(R14_WORK)/reports/asap7/vashka_src/base/scan_chains.rpt \
+	ECO_EDIT=$(CURDIR)/eco/clock_edit.tcl \
+	ECO_PLACE_TIMING=$(CURDIR)/eco/clock_place_timing.tcl \
+	$(R14C_SETTINGS)
+
+.PHONY: r14-clock-route r14-clock-route-steps r14-clock-mend r14-clock-mend-steps
+r14-clock-route: r14-final
+	$(PYTHON) eco/keyed.py --stamp $(R14C_FLOW)/stamps/route.hash --result $(R14C_OBJECTS)/eco_5_route.odb \
+		--input $(R14_WORK)/stamps/final.hash $(addprefix --input ,$(R14C_INPUTS)) \
+		--key "$(TOOL_VERSIONS) $(NUM_CORES) $(R14C_SETTINGS)" -- \
+		$(MAKE) --no-print-directory r14-clock-route-steps
+
+r14-clock-route-steps:
+	$(R14C_ORFS) -f $(CURDIR)/eco/eco.mk do-eco
+
+r14-clock-mend: r14-clock-route
+	$(PYTHON) eco/keyed.py --stamp $(R14C_FLOW)/stamps/mend.hash --result $(R14C_RESULTS)/6_final.gds \
+		--input $(R14C_FLOW)/stamps/route.hash $(addprefix --input ,$(R14C_FINAL_INPUTS)) \
+		--key "$(TOOL_VERSIONS) $(NUM_CORES) $(R14C_SWAPS)" -- \
+		$(MAKE) --no-print-directory r14-clock-mend-steps
+
+# The swaps keep every footprint, so the routed parasitics of the edit stand for the checks
+r14-clock-mend-steps:
+	rm -f $(R14C_RESULTS)/6_1_fill.odb $(R14C_RESULTS)/6_final.* $(R14C_REPORTS)/eco_7_*
+	SWAP_ODB_IN=$(R14C_OBJECTS)/eco_5_route.odb SWAP_ODB_OUT=$(R14C_RESULTS)/6_1_fill.odb \
+		SWAP_CELLS="$(R14C_SWAPS)" $(OPENROAD) -threads 2 -no_init -no_splash -exit eco/clock_swap.tcl \
+		> $(R14C_LOGS)/eco_7_swap.log 2>&1 || { tail -n 30 $(R14C_LOGS)/eco_7_swap.log; exit 1; }
+	for session in shift:fast shift:slow func:fast func:slow; do \
+		mode=$${session%:*}; corner=$${session#*:}; \
+		$(R14C_ORFS) ECO_ODB=$(R14C_RESULTS)/6_1_fill.odb ECO_SPEF=$(R14C_OBJECTS)/eco_5_route.spef \
+			ECO_MODE=$$mode CORNERS=$$corner ECO_REPORT=$(R14C_REPORTS)/eco_7_timing_$${mode}_$$corner.rpt \
+			ECO_CHECK_LOG=$(R14C_LOGS)/eco_7_timing_$${mode}_$$corner.log \
+			-f $(CURDIR)/eco/timing.mk do-eco-timing-check || exit 1; \
+	done
+	$(R14C_ORFS) do-6_final.sdc do-6_report do-gds
+
 ECO_VIEWS := build/eco/views
 
 .PHONY: eco-views
-eco-views: r14-final
-	VIEWS_INPUT=$(R14_RESULTS) VIEWS_OUT=$(ECO_VIEWS) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+eco-views: r14-clock-mend
+	VIEWS_INPUT=$(R14C_RESULTS) VIEWS_OUT=$(ECO_VIEWS) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
 		PYTHON=$(PYTHON) bash scripts/views/make_views.sh
 
 .PHONY: cases
@@ -391,26 +462,26 @@ eco-pins-check:
 eco-own-checks: eco-src
 	status=0; \
 	run() { name=$$1; shift; "$$@" || { echo "own check $$name on release 1.4 failed"; status=1; }; }; \
-	run clock-sim-netlist $(MAKE) --no-print-directory clock-sim-netlist NETLIST=$(R14_RESULTS)/6_final.v \
+	run clock-sim-netlist $(MAKE) --no-print-directory clock-sim-netlist NETLIST=$(R14C_RESULTS)/6_final.v \
 		CLOCK_SIM_NETLIST_OUT=$(CURDIR)/build/eco/clock_sim_netlist; \
 	run xprop-sim env XPROP_OUT=$(CURDIR)/build/eco/xprop_sim RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 		$(MAKE) --no-print-directory xprop-sim; \
 	run loop-latency env LOOP_LATENCY_OUT=$(CURDIR)/build/eco/loop_latency RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 		$(MAKE) --no-print-directory loop-latency; \
 	run si-proof env SI_PROOF_OUT=$(CURDIR)/build/eco/si_proof \
-		$(MAKE) --no-print-directory si-proof NETLIST=$(R14_RESULTS)/6_final.v; \
+		$(MAKE) --no-print-directory si-proof NETLIST=$(R14C_RESULTS)/6_final.v; \
 	run scan-shift-sim env SCAN_SHIFT_OUT=$(CURDIR)/build/eco/scan_shift_sim \
-		$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(R14_RESULTS)/6_final.v; \
-	run vt-mix $(MAKE) --no-print-directory vt-mix ODB=$(R14_RESULTS)/6_final.odb; \
+		$(MAKE) --no-print-directory scan-shift-sim NETLIST=$(R14C_RESULTS)/6_final.v; \
+	run vt-mix $(MAKE) --no-print-directory vt-mix ODB=$(R14C_RESULTS)/6_final.odb; \
 	run clock-report env CLOCK_REPORT_OUT=$(CURDIR)/build/eco/clock_report \
-		$(MAKE) --no-print-directory clock-report ODB=$(R14_RESULTS)/6_final.odb; \
+		$(MAKE) --no-print-directory clock-report ODB=$(R14C_RESULTS)/6_final.odb; \
 	run power-report env POWER_REPORT_OUT=$(CURDIR)/build/eco/power_report \
-		$(MAKE) --no-print-directory power-report ODB=$(R14_RESULTS)/6_final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/eco; \
+		$(MAKE) --no-print-directory power-report ODB=$(R14C_RESULTS)/6_final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/eco; \
 	run views-check env VIEWS_CHECK_OUT=build/eco/views_check \
 		$(MAKE) --no-print-directory views-check VIEWS_OUT=$(ECO_VIEWS); \
 	run pins-check $(MAKE) --no-print-directory eco-pins-check; \
 	run views-repeat env VIEWS_REPEAT_OUT=build/eco/views_repeat \
-		$(MAKE) --no-print-directory views-repeat ODB=$(R14_RESULTS)/6_final.odb SPEF=$(R14_RESULTS)/6_final.spef; \
+		$(MAKE) --no-print-directory views-repeat ODB=$(R14C_RESULTS)/6_final.odb SPEF=$(R14C_RESULTS)/6_final.spef; \
 	exit $$status
 
 # The test command of continuous integration

@@ -3,6 +3,11 @@
 # The stage leaves 6_1_fill.odb in this work area's results, for the flow's final report and GDS.
 ECO_DIR := $(PROJECT_DIR)/eco
 
+# The netlist edit: the functional ECO of release 1.4 at commit ee703c2 (edit.tcl), and release
+# 1.4's clock mend on its own final database (clock_edit.tcl)
+ECO_EDIT ?= $(ECO_DIR)/edit.tcl
+ECO_PLACE_TIMING ?= $(ECO_DIR)/place_timing.tcl
+
 # Routing of the new cells, as the routing trial of run record R13 found it to work: the nets of
 # the new cells only, with no new pin access for the rest of the design
 export ECO_PIN_ACCESS ?= 0
@@ -21,13 +26,13 @@ do-eco:
 	# netlist edit and placement
 	(ECO_ODB_IN=$(ECO_START_ODB) ECO_ODB_OUT=$(OBJECTS_DIR)/eco_1_edit.odb ECO_CELLS=$(REPORTS_DIR)/eco_cells.txt \
 		ECO_CHAIN_NEIGHBOURS=$(OBJECTS_DIR)/eco_chain_neighbours.txt \
-		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_DIR)/edit.tcl) > $(LOG_DIR)/eco_1_edit.log 2>&1 \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_EDIT)) > $(LOG_DIR)/eco_1_edit.log 2>&1 \
 		|| { tail -n 30 $(LOG_DIR)/eco_1_edit.log; exit 1; }
 	python3 $(ECO_DIR)/chain_report.py --report $(ECO_START_CHAINS) \
 		--neighbours $(OBJECTS_DIR)/eco_chain_neighbours.txt --output $(REPORTS_DIR)/scan_chains.rpt
 	# new paths at placement, slow corner
 	(ECO_ODB=$(OBJECTS_DIR)/eco_1_edit.odb ECO_REPORT=$(REPORTS_DIR)/eco_place_timing.rpt CORNERS=slow \
-		$(OPENROAD_CMD) -no_splash $(ECO_DIR)/place_timing.tcl) > $(LOG_DIR)/eco_1_place_timing.log 2>&1 \
+		$(OPENROAD_CMD) -no_splash $(ECO_PLACE_TIMING)) > $(LOG_DIR)/eco_1_place_timing.log 2>&1 \
 		|| { tail -n 30 $(LOG_DIR)/eco_1_place_timing.log; exit 1; }
 	# routing of the new cells
 	(ECO_ROUTE_IN=$(OBJECTS_DIR)/eco_1_edit.odb ECO_NEW_CELLS=$(REPORTS_DIR)/eco_cells.txt \

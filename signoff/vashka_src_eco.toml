@@ -4,12 +4,13 @@ design = "build/eco/src/design.json"
 patience = 4
 
 # Release 1.4 is release 1.2's flow run on a copy of the RTL, bench, model and design description
-# with the patches of eco/ applied. Equivalence compares its netlist with that flow's own synthesis
-# of the patched RTL.
+# with the patches of eco/ applied, and then the clock mend of eco/clock_edit.tcl on that flow's
+# final database. Equivalence compares its netlist with that flow's own synthesis of the patched
+# RTL.
 [files]
 synth = "build/release_1_4/results/asap7/vashka_src/base/1_2_yosys.v"
-odb = "build/release_1_4/results/asap7/vashka_src/base/6_final.odb"
-gds = "build/release_1_4/results/asap7/vashka_src/base/6_final.gds"
+odb = "build/release_1_4_clock/results/asap7/vashka_src/base/6_final.odb"
+gds = "build/release_1_4_clock/results/asap7/vashka_src/base/6_final.gds"
 
 # The block keeps release 1.2's footprint: the same ports, pin shapes, pin order, die and core.
 [frozen]
