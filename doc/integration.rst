@@ -38,7 +38,9 @@ cancelled output:
 Everything else at the ports is as in release 1.2.
 
 Release 1.4 is a layout of its own, built by release 1.2's flow from the patched RTL with release
-1.2's die, core, macro places and pins (run R15). What integration takes anew:
+1.2's die, core, macro places and pins (run R15), and then given a clock mend on its final
+database: two clock copy buffers, LVT in place of SLVT on 20 clock buffers, and 154 more hold
+buffers (run R16). What integration takes anew:
 
 - the Liberty models at both corners and the SDC views of both modes, in ``views/eco/``;
 - the netlist, the SPEF and the GDS, built by ``make signoff`` into ``build/eco/views/``;
@@ -317,7 +319,7 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 725 flops 
 in release 1.2 (R10b), all on the north edge. Release 1.4 has two scan flops more, and its
 stitcher made seven chains of 725 flops (chains 0 to 6, ``scan_out`` the inverted ``scan_in``
 after the shift) and one of 724 (chain 7, uninverted); the order of the flops in each chain is
-its own layout's (run R15). For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
+its own layout's (runs R15 and R16). For shifting, ``test_mode`` and ``scan_en`` are both 1, ``clk_f`` is
 held low, and ``scan_clk`` at 100 MHz drives all three trees through the test multiplexers. The
 chains are ordered by location, with a lockup latch wherever a chain passes from one clock tree to
 another. The reset synchronisers, the divider and the sync capture registers are not on the
@@ -335,14 +337,11 @@ pin is 291.1 to 358.0 ps at SS and 154.8 to 207.7 ps at FF with the sign-off der
 Open items
 ==========
 
-Release 1.4's database is run R15, its own layout from the patched RTL. It passes sign-off (SIGNOFF PASS in its release run, 32 checks) but is not yet fit for hand-off: at the slow corner
-the ``clk_q`` skew with the macros is 82.0 ps against 80, 46 crossing pairs see ``clk_q`` up to
-82.0 ps after ``clk_f`` against a window of 0 to 70 ps, and the ``scan_clk`` skew over the three
-trees is 82.0 ps against 80 (own clock report, run record R15). The fast corner passes. Static
-timing with the routed clocks passes in every mode and corner, but these are the budgets that
-the chip's clocking and the scan tester rely on. The views of ``views/eco/`` are R15's. Release
-1.3 (commit f6851d4, run R13) is signed off and differs in function from release 1.4 only by
-the two reset mends.
+Release 1.4's database is run R16, its own layout from the patched RTL with the clock mend. It
+passes sign-off and the own clock report at both corners in both modes (run record R16). Its
+closest crossing pair lies 2.6 ps under the top of the window of ``clk_q`` after ``clk_f`` at SS,
+and its thinnest hold is +3.5 ps (shift mode, FF). Release 1.3 (commit f6851d4, run R13) is
+signed off and differs in function from release 1.4 only by the two reset mends.
 
 Release 1.2 passes sign-off's command and every own check on R12, the database of the
 committed views. Its hold slack is thinnest on the shift mode's ``scan_in[2]`` path (+0.4 ps at

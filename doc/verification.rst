@@ -448,15 +448,16 @@ eight chains, the Vt mix, the clock report in both modes at both corners, the po
 the read-back and repeat of the views. Sign-off in that command failed only its rebuilt and
 record checks, against release 1.1's committed views and record (run record R12).
 
-Release 1.4's database, run R15, passed every own check that ``make eco-own-checks`` runs but
-the clock report: the clock simulation on its netlist, xprop and loop latency on the patched RTL,
-the SI proof (5,799 SI pins cut, its self-test failing as it must), the scan shift of all eight
-chains (seven of 725 flops and one of 724, no mismatch), the Vt mix (1.6% SLVT), the power split (91.39 mW, equal to sign-off's), the
-read-back and repeat of its views and the check of its pin rows against release 1.2's pin table.
-The clock report fails at the slow corner on the ``clk_q`` skew with the macros (82.0 ps against
-80), on 46 ``clk_f`` to ``clk_q`` crossing pairs above the 70 ps window (up to 82.0 ps) and on
-the ``scan_clk`` skew over the three trees (82.0 ps against 80), and passes at the fast corner
-(run record R15). The ECO databases that first carried releases 1.3 and
+Release 1.4's first own layout, run R15, passed every own check that ``make eco-own-checks``
+runs but the clock report, which failed at the slow corner on the ``clk_q`` skew with the macros,
+on 46 ``clk_f`` to ``clk_q`` crossing pairs above the 70 ps window and on the ``scan_clk`` skew
+over the three trees, each at 82.0 ps (run record R15). Release 1.4's database, run R16, is R15's
+with the clock mend, and passed every own check that ``make eco-own-checks`` runs: the clock simulation on its netlist, xprop
+and loop latency on the patched RTL, the SI proof (5,799 SI pins cut, 74,440 points proven, its
+self-test failing as it must), the scan shift of all eight chains (seven of 725 flops and one of
+724, no mismatch), the Vt mix (1.6% SLVT), the clock report in both modes at both corners, the
+power split (91.40 mW, equal to sign-off's), the read-back and repeat of its views and the check
+of its pin rows against release 1.2's pin table (run record R16). The ECO databases that first carried releases 1.3 and
 1.4 passed the same checks (run records R13 and R14). The checks added for release 1.4 were each
 seen to fail: ``make eco-cases-check`` on a changed case file, and ``make eco-pins-check`` on a
 pin table with one pin moved by 10 nm and on one without pin rows.
@@ -466,18 +467,22 @@ Weaknesses we know of
 
 - Sign-off's drc check runs its deck on 65 of the die's 325 windows in its default draw (its
   note in every run since R13). Runs with seeds 2 and 3 on release 1.3's database and seed 2 on
-  release 1.2's passed too (run record R13), and so did seeds 2 and 3 on release 1.4's (run record
-  R15). Which windows the draws share was not read, so the whole die is not judged. Sign-off's rtl check, which compares the routed netlist with
+  release 1.2's passed too (run record R13), and so did seeds 2 and 3 on release 1.4's
+  first layout (run record R15); none was drawn on R16. Which windows the draws share was not read, so the whole die is not judged. Sign-off's rtl check, which compares the routed netlist with
   the RTL, notes that it is not a full proof: 2 of release 1.2's 20,322 compare points
   (``u_tap_window.sq[31]``, ``u_ingress.step_reg[4]``) and 4 of release 1.4's 20,330 (``u_basis_gen.s1_m2[23]``,
-  ``u_basis_gen.s2_m4[19]``, ``u_basis_gen.s2_m4[24]``, ``u_ingress.step_reg[4]``, run R15) rest
+  ``u_basis_gen.s2_m4[19]``, ``u_basis_gen.s2_m4[24]``, ``u_ingress.step_reg[4]``, runs R15 and R16) rest
   on 20,000 random cycles.
   Its equivalence check, against the flow's own synthesis, decided every point on both releases.
 - The flow's clock trim only adds delay to divided-clock leaves that lie under the crossing
   window and lifts early ``clk_q`` leaves into its band. It cannot pull a late pair back, and the
   flow goes on when its clock report fails, which only the own checks then judge. In R15, whose
   ``clk_f`` tree came out about 30 ps shorter than release 1.2's, this left the ``clk_q`` skew
-  and 46 crossing pairs outside the specification's budgets at SS (run record R15).
+  and 46 crossing pairs outside the specification's budgets at SS (run record R15). Release 1.4
+  meets them only through the clock mend of ``make r14-clock-mend``, whose edit names its cells
+  for R15's database: a new layout of the patched RTL needs the clock report read again and the
+  edit rewritten. On R16 the closest pair lies 2.6 ps under the window's top at SS, and a routing
+  change moved one leaf's pairs by 1.6 ps in R16 (run record R16).
 - A clear of one basis generator stage alone is not seen at the ports. Every reset at its minimum
   length gives at least two edges in reset, and with two edges clearing stage 1 alone, or stages
   2 and 3 alone, leaves no word from before the reset in an entry that a valid window reads. A

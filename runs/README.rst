@@ -2,7 +2,7 @@
 Run records
 ============
 
-One row per run that decided something. The figures of the last whole sign-off runs (R12 for release 1.2, R15 for
+One row per run that decided something. The figures of the last whole sign-off runs (R12 for release 1.2, R16 for
 release 1.4) are kept in signoff.csv, written by the sign-off command with --record. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with the functional-mode constraints, 5% derates and the
 specification's uncertainties, and hold is the worst of both corners. R1 to R3 stop at placement
@@ -10,8 +10,8 @@ specification's uncertainties, and hold is the worst of both corners. R1 to R3 s
 are routed. R4 and R7 give the flow's own final report, R5, R6, R8, R9, R10b and R10c
 sign-off's figures, R11a sign-off's timing alone, R11 the flow's own figures and R11c and R12
 sign-off's, R13a the ECO configuration's sign-off, R13 both configurations' sign-off
-(release 1.2 / release 1.3), R14 the ECO configuration's release run and R15 release 1.4's
-record run;
+(release 1.2 / release 1.3), R14 the ECO configuration's release run and R15 and R16 release
+1.4's record runs;
 the DRC column is the router's count. Each run's record is in this folder.
 
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
@@ -67,6 +67,9 @@ R14   release 1.2 rebuilt, the   GDS, ECO          70,030       74,344 + 358  9,
 R15   release 1.4 laid out anew  GDS, sign-off     70,030       70,657        9,360       +28.1      0.0        +2.9 (FF,     0             0
       by the flow from the       passes, clock     (patched     73,467 final                                    shift)
       patched RTL                report fails SS   RTL)
+R16   clock mend on R15's final  GDS, sign-off and 70,030       70,657 + 156  9,372       +22.5      0.0        +3.5 (FF,     0             0
+      database: two copies, 20   clock report      (patched     73,623 final                                    shift)
+      LVT swaps, hold repair     pass              RTL)
 ===== ========================== ================= ============ ============= =========== ========== ========== ============= ============= ==========
 
 ``clk_h`` and ``clk_q`` met with at least 300 ps in R1 to R3 and with at least 100 ps from R4 on.
