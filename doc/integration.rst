@@ -338,7 +338,8 @@ Open items
 ==========
 
 Release 1.4's database is run R16, its own layout from the patched RTL with the clock mend. It
-passes sign-off and the own clock report at both corners in both modes (run record R16). Its
+passes sign-off (SIGNOFF PASS in its release run, 32 checks) and the own clock report at both
+corners in both modes (run record R16). Its
 closest crossing pair lies 2.6 ps under the top of the window of ``clk_q`` after ``clk_f`` at SS,
 and its thinnest hold is +3.5 ps (shift mode, FF). Release 1.3 (commit f6851d4, run R13) is
 signed off and differs in function from release 1.4 only by the two reset mends.

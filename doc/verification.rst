@@ -468,7 +468,7 @@ Weaknesses we know of
 - Sign-off's drc check runs its deck on 65 of the die's 325 windows in its default draw (its
   note in every run since R13). Runs with seeds 2 and 3 on release 1.3's database and seed 2 on
   release 1.2's passed too (run record R13), and so did seeds 2 and 3 on release 1.4's
-  first layout (run record R15); none was drawn on R16. Which windows the draws share was not read, so the whole die is not judged. Sign-off's rtl check, which compares the routed netlist with
+  first layout and on its clock-mended database (run records R15 and R16). Which windows the draws share was not read, so the whole die is not judged. Sign-off's rtl check, which compares the routed netlist with
   the RTL, notes that it is not a full proof: 2 of release 1.2's 20,322 compare points
   (``u_tap_window.sq[31]``, ``u_ingress.step_reg[4]``) and 4 of release 1.4's 20,330 (``u_basis_gen.s1_m2[23]``,
   ``u_basis_gen.s2_m4[19]``, ``u_basis_gen.s2_m4[24]``, ``u_ingress.step_reg[4]``, runs R15 and R16) rest

@@ -107,7 +107,10 @@ Sign-off
 
 ``signoff run signoff/vashka_src_eco.toml --record`` on the final database gave SIGNOFF PASS (31
 checks) and rewrote release 1.4's rows of ``runs/signoff.csv`` (commit ee8f4b9, with the views of
-``views/eco/`` and ``doc/images/layout_r16.png``).
+``views/eco/`` and ``doc/images/layout_r16.png``). ``signoff run --release`` on commit 6041fb4,
+with this record committed, gave SIGNOFF PASS (32 checks, record 19 of 19). ``signoff run --only
+drc`` with ``--seed 2`` and ``--seed 3``, each with its own output folder, passed on R16 too
+(37,539 and 38,125 markers in rules that stock blocks break, not judged).
 
 ==================================== ============================ ============================
 Figure (sign-off unless named)       R16, clock mend              R15, release 1.4's layout
@@ -145,5 +148,5 @@ What failed or went unchecked
   folder, and the routed edit's key was written after the run, as above.
 - The clock report's closest pair sits 2.6 ps under the window's top at SS. A later routing
   change near gated leaves 11, 19 or 21 can move it by the 1.6 ps seen on leaf 12 here.
-- The drc check ran its deck on 65 of the die's 325 windows, as in every run since R13; no other
-  seed was drawn on R16.
+- The drc check ran its deck on 65 of the die's 325 windows in each of its three draws on R16
+  (default seed, 2 and 3). Which windows the draws share was not read.
