@@ -29,6 +29,12 @@ with the flow command replaced by ``true`` (``make -o r14-final r14-clock-route
 R14C_ORFS=true``), so it reused R16's routed database. A build from an empty folder runs both
 parts. The second part took 5.2 minutes.
 
+Both parts were then run again from a fresh clone of commit 23a3f1c, with R15's build folder
+linked in and ``make -o r14-final -o eco-src r14-clock-mend`` at eight threads (56.6 and 5.0
+minutes). The rebuild wrote the same two stage keys, the same new-cell and hold-buffer lists and
+the same router violation counts, and a final netlist, DEF and SDC byte-identical to R16's; its
+SPEF differs only in the date line. Its GDS and database files were not compared beyond that.
+
 =========================================== ===================== ==============================
 Step                                        Minutes               Result
 =========================================== ===================== ==============================
@@ -145,7 +151,9 @@ What failed or went unchecked
 -----------------------------
 
 - R16 is not one ``make signoff`` from an empty folder: R15's stages came from its own build
-  folder, and the routed edit's key was written after the run, as above.
+  folder, and the routed edit's key was written after the run, as above. The rebuild of the
+  two mend stages from a fresh clone gave the same netlist, DEF and parasitics, but R15's flow
+  was not run again.
 - The clock report's closest pair sits 2.6 ps under the window's top at SS. A later routing
   change near gated leaves 11, 19 or 21 can move it by the 1.6 ps seen on leaf 12 here.
 - The drc check ran its deck on 65 of the die's 325 windows in each of its three draws on R16
